@@ -1,0 +1,412 @@
+Thirsk-MCS interface
+====================
+
+Thirsk-MCS schedules one DDR5-6800 channel with two 40-bit subchannels (A and B). Each subchannel
+carries a single-rank RDIMM on chip select 0 and a persistent DIMM (NVDIMM-P) on chip select 1.
+The host side runs on ck_mesh, the scheduler and the DFI side on ck_ctl, and the register port on
+ck_cfg. This document gives what is seen at the ports and registers. Sizes, pipeline and floorplan
+are in the specification.
+
+A line is 64 data bytes plus 16 check bytes, 640 bits. The block does not compute or check the
+check bytes. It stores and moves them with the data.
+
+Clocks and resets
+-----------------
+
+========== ===== ============ ===================================================
+Port       Dir   Period       Use
+========== ===== ============ ===================================================
+ck_ctl     in    1.176 ns     scheduler, DFI stage, buffer sides facing the PHY
+ck_mesh    in    0.909 ns     host port, buffer sides facing the host, ring stage
+ck_cfg     in    10 ns        register port
+scan_clk   in    10 ns        replaces all three clocks in scan shift
+rst_ctl_n  in    async, low   channel reset
+rst_mesh_n in    async, low   host reset
+rst_cfg_n  in    async, low   register-port reset
+========== ===== ============ ===================================================
+
+The three functional clocks are asynchronous to each other. Each reset is asserted
+asynchronously and released synchronously inside the block. A reset pulse must last at least
+four cycles of its own clock while that clock runs, or any length while it is stopped, provided
+the clock then runs for four cycles with the reset asserted. The ports behind a reset report
+ready low from the first cycle after the assertion is seen and stay closed until the sequence in
+`Reset of one domain`_ has finished.
+
+Host port (ck_mesh, north edge)
+-------------------------------
+
+All four channels use valid/ready. A transfer happens at the rising edge of ck_mesh where valid
+and ready are both high. Once valid is high it stays high, with the data unchanged, until the
+transfer. The block drives host_cmd_ready and host_wdata_ready from registers. It uses
+host_rdata_ready and host_cpl_ready in the cycle they arrive.
+
+===================== ===== ====== ===================================================
+Port                  Dir   Bits   Meaning
+===================== ===== ====== ===================================================
+host_cmd_valid        in    1      command present
+host_cmd_data         in    64     command, fields below
+host_cmd_ready        out   1      command accepted at this edge if valid
+host_wdata_valid      in    1      write line present
+host_wdata_data       in    640    line, bit 64k+j is bit j of 64-bit word k
+host_wdata_ready      out   1      line accepted at this edge if valid
+host_rdata_valid      out   1      read line present
+host_rdata_data       out   640    line
+host_rdata_ready      in    1      line taken at this edge if valid
+host_cpl_valid        out   1      completion present
+host_cpl_data         out   32     completion, fields below
+host_cpl_ready        in    1      completion taken at this edge if valid
+===================== ===== ====== ===================================================
+
+Command format
+~~~~~~~~~~~~~~
+
+=========== ====== =====================================================================
+Bits        Field  Meaning
+=========== ====== =====================================================================
+1:0         op     0 RD (RDIMM read), 1 WR (RDIMM write), 2 XREAD, 3 XWRITE (persistent)
+7:2         --     must be 0
+14:8        column line within the row (DDR5 column C10 to C4)
+16:15       bank   bank within the bank group
+19:17       group  bank group
+20          sub    subchannel, 0 for A and 1 for B
+37:21       row    row, 17 bits
+47:38       --     must be 0
+63:48       tag    returned in the completion, never interpreted
+=========== ====== =====================================================================
+
+For XREAD and XWRITE the same fields form the persistent DIMM's line address. The persistent
+DIMM has no bank state visible to the block.
+
+Write lines
+~~~~~~~~~~~
+
+Each WR and XWRITE needs one line on host_wdata. Lines pair with write commands in order: the
+n-th line accepted belongs to the n-th write command accepted. A line may be sent before or after
+its command. The write buffer holds 128 lines, and host_wdata_ready is low while it is full. A
+write command is held at the port until its line has arrived, so commands behind it wait.
+
+Completions
+~~~~~~~~~~~
+
+=========== ======= ==================================================================
+Bits        Field   Meaning
+=========== ======= ==================================================================
+15:0        tag     the command's tag
+17:16       op      the command's op
+19:18       status  0 done, 1 channel reset (see below)
+31:20       --      0
+=========== ======= ==================================================================
+
+Every command gets exactly one completion, except after a channel reset (below). A read's
+completion is presented on host_cpl in the same cycle as its line is presented on host_rdata.
+The two transfers are independent, so either can be taken first, and the next read line is not
+presented until both have been taken. A write completion is given after the write's last data
+has left on DFI. Completion order is free: it follows issue order, not command order.
+
+Ordering
+~~~~~~~~
+
+* Two commands to the same subchannel, bank group, bank and row are issued in command order if
+  either of them is a write (WR or XWRITE). A read that follows a write to the same line
+  therefore returns the written line, and a read that precedes it returns the old one.
+* Two reads may pass each other. Commands to different rows, banks or subchannels have no order.
+* Persistent commands follow the same rule on the same fields. Once issued, the persistent DIMM
+  returns for an XREAD the data of every XWRITE to that line that was issued before it.
+
+Throughput
+~~~~~~~~~~
+
+The peak is one line per ck_ctl cycle across both subchannels, for a row-hit stream that rotates
+over the bank groups. Expected figures, in lines per 1,000 ck_ctl cycles with no refresh due:
+
+=============================================== ==========
+Stream                                          Lines
+=============================================== ==========
+row-hit reads, all 8 bank groups of A and B     1000
+row-hit writes, 5 or more bank groups of A and B 1000
+row-hit reads, one bank group of A and of B     400
+row-hit writes, one bank group of A and of B    222
+=============================================== ==========
+
+The one-group figures follow from t_ccd_l (5 cycles) and t_ccd_l_wr (9 cycles) at their
+defaults.
+
+Register port (ck_cfg, east edge)
+---------------------------------
+
+=============== ===== ====== ===================================================
+Port            Dir   Bits   Meaning
+=============== ===== ====== ===================================================
+cfg_req         in    1      request, held until cfg_ack rises
+cfg_write       in    1      1 write, 0 read
+cfg_addr        in    12     register address (one 32-bit register per address)
+cfg_wdata       in    32     write data
+cfg_ack         out   1      request done, held until cfg_req falls
+cfg_rdata       out   32     read data, valid while cfg_ack is high
+=============== ===== ====== ===================================================
+
+The port is a four-phase handshake on ck_cfg. The requester raises cfg_req with cfg_write,
+cfg_addr and cfg_wdata stable, and holds them until cfg_ack rises. It then drops cfg_req, and the
+block drops cfg_ack. A new request may start in the cycle after cfg_ack falls. A read of an
+unused address returns 0, and a write to it is acknowledged and has no effect.
+
+Register map
+~~~~~~~~~~~~
+
+======= ========== ====== ======================================================================
+Address Name       Access Contents
+======= ========== ====== ======================================================================
+0x000   CTRL       RW     bit 0 channel enable, bit 1 DFI reset release (dfi_reset_n), bit 2 refresh enable
+0x001   STATUS     RO     ck_ctl state, fields below
+0x002   TIMING0    RW     t_rcd [5:0], t_rp [13:8], t_ras [22:16], t_rtp [29:24]
+0x003   TIMING1    RW     t_wr [5:0], t_ccd_l [12:8], t_ccd_l_wr [20:16], t_rrd_s [27:24]
+0x004   TIMING2    RW     t_rrd_l [4:0], t_faw [13:8], t_wtr_s [21:16], t_wtr_l [29:24]
+0x005   TIMING3    RW     t_rtw [4:0], t_rfc [17:8]
+0x006   REFRESH    RW     t_refi [15:0]
+0x007   LATENCY    RW     read_latency [5:0], write_latency [13:8], send_latency [21:16],
+                          read_phase [25:24], write_phase [29:28]
+0x008   AGE        RW     age_limit [9:0]
+0x009   CREDITS    WO     write credits of subchannel A [6:0] and B [14:8]
+0x00A   INJECT     WO     command injection, fields below
+0x00B   LOAD       WO     any write loads TIMING0 to AGE into the ck_ctl working copy
+======= ========== ====== ======================================================================
+
+All times are in ck_ctl cycles, counted from command cycle to command cycle. The defaults are
+those of DDR5-6800 rounded up to ck_ctl cycles of four DRAM clocks:
+
+============== ======= ==============================================================
+Field          Default Meaning
+============== ======= ==============================================================
+t_rcd          14      ACT to RD or WR, same bank
+t_rp           14      PRE to ACT or REF, same bank
+t_ras          28      ACT to PRE, same bank
+t_rtp          7       RD to PRE, same bank
+t_wr           26      WR to PRE, same bank (write latency and burst included)
+t_ccd_l        5       RD to RD, same bank group
+t_ccd_l_wr     9       WR to WR, same bank group
+t_rrd_s        2       ACT to ACT, different bank group
+t_rrd_l        5       ACT to ACT, same bank group
+t_faw          8       window holding at most four ACTs of one subchannel
+t_wtr_s        18      WR to RD, different bank group
+t_wtr_l        24      WR to RD, same bank group
+t_rtw          4       RD to WR, same subchannel
+t_rfc          251     REFab to any command of that subchannel
+t_refi         3316    REFab interval per subchannel
+read_latency   14      RD to dfi_x_rddata_en
+write_latency  13      WR or XWRITE to dfi_x_wrdata_en
+send_latency   14      SEND to dfi_x_rddata_en
+read_phase     0       phase of the first UI of RD
+write_phase    0       phase of the first UI of WR
+age_limit      256     cycles after which a waiting entry blocks younger ones
+============== ======= ==============================================================
+
+Column commands of one subchannel are at least two cycles apart (t_ccd_s, eight DRAM clocks), and
+so are ACTs to different bank groups by t_rrd_s. These two are fixed.
+
+CTRL resets to 0. Its fields act on ck_ctl: a write to CTRL is acknowledged once ck_ctl has taken
+it. With channel enable at 0 the picker issues nothing, and only injected commands and refresh
+(if enabled) reach the DFI.
+
+STATUS (read through a handshake with ck_ctl):
+
+====== ==========================================================================
+Bits   Meaning
+====== ==========================================================================
+0      channel enable as seen by ck_ctl
+1      quiet: picker stopped, no data phase or SEND pending
+2      dfi_reset_n
+3      working copy loaded since the last channel reset
+15:8   queue entries in use
+21:16  read IDs outstanding
+====== ==========================================================================
+
+TIMING0 to AGE are staged on ck_cfg. A write to LOAD stops the picker, waits until the channel is
+quiet, copies the staged values into the ck_ctl working copy, restarts the picker and only then
+acknowledges. Changing a staged register alone changes nothing on DFI.
+
+CREDITS loads the persistent DIMM's write credits. It is taken only while the channel is quiet,
+and is acknowledged then.
+
+INJECT drives one command, only while channel enable is 0 (otherwise it is acknowledged and
+dropped). Fields: CA of the first UI [13:0], CA of the second UI [27:14], two-UI command [28],
+subchannel [29], chip select [31:30] (bit 30 the RDIMM, bit 31 the persistent DIMM, 1 selects).
+The command goes out in phases 0 and 1 of one cycle. Timing between injected commands is the
+software's duty.
+
+A register write or a STATUS read that needs ck_ctl waits while the channel is in reset.
+
+DFI port (ck_ctl, south edge)
+-----------------------------
+
+Every DFI name carries its subchannel (a or b). The DFI conventions follow the reference article
+on the DRAM and PHY interface (its passage on controller clocking and DFI phases): one ck_ctl
+cycle carries four DFI phases, one per DRAM clock, the PHY states in which phase read and write
+commands start, and latencies are counted in controller cycles. All outputs come from registers
+and all inputs go to registers.
+
+========================= ===== ====== ==========================================================
+Port (x is a or b)        Dir   Bits   Meaning
+========================= ===== ====== ==========================================================
+dfi_x_address_p0 .. p3    out   14     CA bus of phase 0 to 3
+dfi_x_cs_p0 .. p3         out   2      chip selects of phase 0 to 3, active low, bit 0 RDIMM, bit 1 persistent DIMM
+dfi_x_wrdata_en           out   1      this cycle carries write data
+dfi_x_wrdata              out   320    eight beats of 40 bits, beat k in bits 40k+39 to 40k
+dfi_x_rddata_en           out   1      read data expected this cycle (latency as set)
+dfi_x_rddata              in    320    eight beats of 40 bits
+dfi_x_rddata_valid        in    1      read data present
+dfi_x_rddata_rid          in    5      read ID of persistent data, with rddata_valid
+dfi_x_read_ready          in    1      the persistent DIMM has one more read ready to send
+dfi_x_write_credit        in    1      the persistent DIMM returns one write credit
+dfi_reset_n               out   1      DIMM reset, shared by both subchannels
+========================= ===== ====== ==========================================================
+
+A line takes two cycles on a subchannel. Its first half, bits 319 to 0, goes in the first cycle
+and its second half, bits 639 to 320, in the second. Read data of a burst arrives as two
+consecutive cycles of dfi_x_rddata_valid, in the order that the bursts were issued on that
+subchannel. The PHY's delay from rddata_en to rddata_valid is not needed by the block.
+
+Commands
+~~~~~~~~
+
+A phase whose chip selects are both high is a deselect. One command starts per subchannel per
+cycle at most. Two-UI commands take phases p and p+1, so their first phase is 0, 1 or 2.
+Field names are DDR5's. Unused CA bits are 0.
+
+========== ==== =============================== =======================================
+Command    CS   First UI                        Second UI
+========== ==== =============================== =======================================
+ACT        0    CA[1:0]=00, CA[5:2]=row[3:0],   CA[12:0]=row[16:4]
+                CA[7:6]=bank, CA[10:8]=group
+RD         0    CA[4:0]=11101, CA[7:6]=bank,    CA[8:0]=column C10..C2 (C3, C2 = 0)
+                CA[10:8]=group
+WR         0    CA[4:0]=01101, bank, group      as RD
+PREpb      0    CA[4:0]=11011, bank, group      one UI
+PREab      0    CA[4:0]=01011                   one UI
+REFab      0    CA[4:0]=10011                   one UI
+XREAD      1    CA[4:0]=11101, CA[9:5]=read ID  CA[13:0]={group, bank, column, row[1:0]}
+                                                then phases 2 and 3 carry row[16:2] as
+                                                CA[13:0] and CA[0]
+XWRITE     1    CA[4:0]=01101                   as XREAD, read ID field 0
+SEND       1    CA[4:0]=10111                   one UI
+========== ==== =============================== =======================================
+
+XREAD and XWRITE take all four phases of one cycle: phase 0 the first UI, phase 1
+{group[2:0], bank[1:0], column[6:0], row[1:0]} in CA[13:0], phase 2 row[15:2] in CA[13:0], phase 3
+row[16] in CA[0]. RD and WR start in read_phase and write_phase. ACT, PRE and REF start in phase 0.
+
+Data-bus slots
+~~~~~~~~~~~~~~
+
+Each command that moves data occupies two cycles of its subchannel's data bus:
+
+======= =========================== ========= =====================
+Command Data cycles after command   Direction Driver
+======= =========================== ========= =====================
+RD      read_latency, +1            read      RDIMM
+WR      write_latency, +1           write     controller to RDIMM
+XWRITE  write_latency, +1           write     controller to persistent DIMM
+SEND    send_latency, +1            read      persistent DIMM
+======= =========================== ========= =====================
+
+Two bursts on one subchannel with the same direction and DIMM may be back to back. Wherever the
+direction or the DIMM changes, at least one idle cycle lies between them, so two drivers never
+share the bus.
+
+Persistent DIMM protocol
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* XREAD takes a free read ID (32 in all, shared by both subchannels) and sends it with the
+  command. The ID stays outstanding until its data has returned.
+* The persistent DIMM raises dfi_x_read_ready for one cycle for each read that it has ready on
+  that subchannel, in any order. The block counts them, and for each issues one SEND on that
+  subchannel. Without contention, SEND reaches the pins at most 5 cycles after the cycle in which
+  read_ready is at the pin (counting the pin cycle as 0, the cycle in which the command phases
+  carry SEND is at most 5).
+* The DIMM answers a SEND with the data of one ready read and its ID on dfi_x_rddata_rid. The
+  block returns that line with the XREAD's completion and frees the ID.
+* XWRITE takes one write credit of its subchannel and waits while it has none.
+  dfi_x_write_credit returns one credit for each cycle that it is high. Credits are 0 after a
+  channel reset until CREDITS is written.
+
+Ring port (ck_mesh, west and east edges)
+----------------------------------------
+
+=================== ===== ====== ======== ==========================================
+Port                Dir   Bits   Edge     Meaning
+=================== ===== ====== ======== ==========================================
+ring_eastbound_in   in    288    west     from the western neighbour
+ring_eastbound_out  out   288    east     to the eastern neighbour
+ring_westbound_in   in    288    east     from the eastern neighbour
+ring_westbound_out  out   288    west     to the western neighbour
+=================== ===== ====== ======== ==========================================
+
+Each output is its input delayed by exactly one ck_mesh cycle. The ring is not reset by any of
+the block's resets, so a host reset does not disturb the neighbour's traffic.
+
+Scan port
+---------
+
+=========== ===== ====== ==================================================
+Port        Dir   Bits   Meaning
+=========== ===== ====== ==================================================
+scan_mode   in    1      1 in test: scan_clk drives every register
+scan_en     in    1      1 in shift
+scan_in     in    32     chain inputs
+scan_out    out   32     chain outputs
+=========== ===== ====== ==================================================
+
+In functional mode scan_mode and scan_en are 0. The chains are stitched after placement, so the
+RTL drives scan_out low.
+
+Where requests meet
+-------------------
+
+================================================ ==============================================
+Case                                             Outcome
+================================================ ==============================================
+read after write to one line, same queue window  the read returns the written line
+write after read to one line                     the read returns the old line
+two writes to one line                           the later command's line remains
+two reads to one line                            both return the same line, order free
+both subchannels pick a column command together  A issues column commands in even cycles, B in
+                                                 odd cycles; both are issued
+SEND against a DRAM burst on one subchannel      whichever claims the data-bus slot first keeps
+                                                 it; the other waits for the next free slot
+                                                 with the idle cycle
+read_ready in the cycle SEND's slot is taken     counted; it waits for the next slot
+register write during traffic                    staged; the working copy changes only on LOAD,
+                                                 while quiet
+CREDITS or INJECT while not quiet or enabled     CREDITS waits for quiet, INJECT is dropped
+completion and read line both waiting            both presented; taken in either order
+aged entry against a row-hit stream              it blocks younger column commands of its
+                                                 subchannel and younger ACT and PRE of its bank
+                                                 until it issues
+================================================ ==============================================
+
+Reset of one domain
+-------------------
+
+rst_ctl_n alone (channel reset)
+  The host port closes host_cmd_ready and host_wdata_ready first. The ck_ctl logic then
+  resets, and both halves of every crossing clear together. The DIMMs' state is lost, so
+  dfi_reset_n stays low and channel enable stays 0 until software sets them, and the write
+  credits are 0. Every command accepted before the reset and not yet completed is dropped. The
+  lines of write commands that were accepted but whose lines had not arrived are still taken from
+  host_wdata and discarded, so the pairing of lines and commands stays right. Before the command
+  port reopens, one completion with status 1 (channel reset) and tag 0xFFFF is presented: it
+  tells the host that every outstanding tag is void. The working copy is reloaded from the staged
+  registers before the first issue.
+
+rst_mesh_n alone (host reset)
+  The host ports close. The ck_ctl side drops queue entries not yet issued, finishes data phases
+  already issued, marks outstanding read IDs orphaned so that their data is discarded when it
+  returns, and discards returned lines until the DFI pipeline is empty. Then both sides of the
+  buffers and crossings clear and the host ports reopen. Bank state, refresh and write credits
+  are kept. No completion is given for dropped commands.
+
+rst_cfg_n alone (register-port reset)
+  The request/acknowledge port and the staged registers return to their defaults. A request in
+  progress is abandoned. The ck_ctl working copy and CTRL's ck_ctl state are kept, so traffic
+  goes on. Software must rewrite the staged registers before its next LOAD.
+
+In the first cycle after any reset sequence ends, the reopened port accepts a transfer.
