@@ -1,0 +1,34 @@
+# SYNTHESIS
+SYNTH          = gatesyn
+SYNTH_THREADS  = 3
+SYNTH_SCRIPT   = tools/synth.tcl
+# words: output folder, top, constraints, RTL files
+SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT)
+SYNTH_VERSION  = $(SYNTH) --version
+
+# PLACE AND ROUTE
+PNR_THREADS    = 3
+PNR            = laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
+PNR_VERSION    = laypnr -version
+
+# SIMULATION
+SIM            = verilator
+SIM_FLAGS      = --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique
+SIM_RUN_FLAGS  = +verilator+rand+reset+2
+SIM_VERSION    = verilator --version
+
+# EQUIVALENCE
+EQUIV          = eqcheck
+EQUIV_THREADS  = 3
+EQUIV_JOB      = tools/eqcheck.yaml
+EQUIV_REF      = $(SYNTH) ref --threads $(EQUIV_THREADS)
+EQUIV_VERSION  = eqcheck --version
+
+# LIBRARIES FOR EQUIVALENCE (slow corner, every threshold voltage, macros last)
+ASAP7_NLDM     = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS     = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(ASAP7_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+                 $(ASAP7_NLDM)/fakeregfile_64x64.lib $(ASAP7_NLDM)/fakeregfile_128x64.lib
+EQUIV_BOXES    = fakeregfile_64x64 fakeregfile_128x64
+
+# The reference has no scan_out, so the netlist's copy loses it as a port and keeps it as a wire.
+EQUIV_STRIP    = perl -0pe 's/\bscan_out\s*,\s*//; s/,\s*scan_out\s*\)/)/; s/\boutput\s*\[31:0\]\s*scan_out\s*;/wire [31:0] scan_out;/'
