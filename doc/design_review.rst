@@ -1,0 +1,177 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work. Each row gives a case
+that the plan failed, its severity, what was changed, and the testbench run or flow run that
+covers it. Rows C1 to C5 were found later by working cases through the revised plan, and were
+reviewed the same way. Testbench runs are named as in the specification's verification section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - O1
+     - Both subchannels pick a row-hit RD in the same cycle. The next cycle needs two reads of
+       the one-port payload macro (and for writes, two line reads of the write buffer), so one
+       command is a cycle late and breaks its t_ccd_s spacing.
+     - High
+     - Queue column commands (RD, WR, XREAD, XWRITE) issue in even cycles on subchannel A and in
+       odd cycles on B. ACT, PRE, REF and SEND are not restricted. Peak throughput is kept
+       because a subchannel needs a column slot only every second cycle.
+     - ``workload`` and ``write_stream`` (both streams start in one cycle, one read per macro
+       per cycle asserted, DDR5 checker, write scoreboard)
+   * - O2
+     - With host_rdata_ready registered, the output register learns of a transfer one cycle late
+       and either drops a line or presents one only every second ck_mesh cycle.
+     - High
+     - The host's two ready inputs drive the output registers' load enables in the cycle they
+       arrive. Our own ready outputs stay registered, with a skid buffer behind each input.
+     - ``host_stall`` (ready dropped for random single cycles, every line and completion
+       scoreboarded), and ``workload``
+   * - O3
+     - A column pick to BG0 clears only bank 0's flags, so an RD to BG1 issues in the next cycle,
+       four DRAM clocks after the first. ACTs in consecutive cycles break t_rrd_s the same way.
+     - High
+     - A column pick clears the ready bits of every column command of its subchannel, and an
+       ACT those of every ACT of its subchannel, in the same cycle.
+     - ``pick_loop`` (row hits alternating two bank groups, ACTs to alternating groups, DDR5
+       checker); loop path of the placed run includes the clear
+   * - O4
+     - RDIMM read data holds subchannel A in cycles 20 and 21 and a SEND takes 22 and 23, so the
+       persistent DIMM's preamble overlaps the RDIMM's postamble.
+     - Medium
+     - Each data-bus slot records its DIMM and direction, and one idle cycle is left wherever
+       either changes.
+     - ``bus_share`` (RD mixed with XREAD and SEND on one subchannel, DIMM models drive X on
+       overlap, checker rule for the gap)
+   * - O5
+     - The throughput stream was not defined. One bank group gives about 400 lines per kcycle
+       for reads and 222 for writes, and a window with a refresh falls short.
+     - Medium
+     - The read stream rotates over all eight bank groups of each subchannel, with no refresh
+       due in the window. Writes rotate over at least five. One-group figures are stated as
+       expected results.
+     - ``workload`` (read figure, goal 1,000), ``write_stream``, ``one_group``
+   * - L1
+     - rst_mesh_n alone with 30 writes queued and 16 read IDs outstanding clears both buffer
+       halves. New host lines overwrite slots that queued writes still name, and stale read
+       lines return with reused tags.
+     - High
+     - A host reset drops unissued entries, finishes issued data phases, orphans outstanding
+       read IDs and discards returned lines until the DFI pipeline is empty. Only then do the
+       crossings clear and the host ports reopen.
+     - ``resets`` (rst_mesh_n alone with the queue full and 32 IDs outstanding, tags reused in
+       the first cycle after release)
+   * - L2
+     - After rst_ctl_n in mid-traffic the bank state comes back closed and idle, so an ACT can
+       fall inside t_rfc, read IDs are reused while the DIMM holds them and credits return to
+       full while the DIMM is full.
+     - High
+     - rst_ctl_n is a channel reset. dfi_reset_n stays low and nothing issues until software
+       has initialized the DIMMs by command injection, loaded the credits and set channel
+       enable.
+     - ``resets`` (rst_ctl_n alone, DDR5 checker and persistent-DIMM model, access in the first
+       cycle after release)
+   * - L3
+     - rst_ctl_n falls just before a ck_ctl edge and host_cmd_ready falls only after the ck_mesh
+       synchronizer, so up to three commands enter logic in reset. With ck_ctl stopped, one half
+       of a FIFO clears and the other does not.
+     - High
+     - Reset entry is ordered: the far side closes its ports and acknowledges first, and both
+       halves of a crossing clear together. Synchronizers assert asynchronously, and a minimum
+       pulse is stated.
+     - ``reset_sweep`` (rst_ctl_n swept in 50 ps steps across one ck_ctl period), ``resets``
+       (ck_ctl stopped while its reset is pulsed)
+   * - L4
+     - Write latency drops from 12 to 10 between two writes, both data phases land together and
+       the one line register per subchannel sends the wrong line. rst_cfg_n alone does the same
+       while ck_ctl reads ck_cfg registers.
+     - High
+     - ck_ctl keeps a working copy, loaded only while the channel is quiet, kept through
+       rst_cfg_n and reloaded after rst_ctl_n.
+     - ``config_change`` (latency and timing changes and rst_cfg_n during a mixed stream)
+   * - L5
+     - Reads to row R of a bank arrive every five cycles and each restarts t_rtp, so an aged
+       read to row R' of that bank never sees its precharge allowed.
+     - Medium
+     - An entry past the age limit blocks column commands and ACTs of younger entries to its
+       bank, so its wait is bounded by the age limit plus t_rtp or t_wr, t_rp and t_rcd.
+     - ``hot_row`` (bound asserted)
+   * - B1
+     - Launch insertion of 1.05 x 350 ps taken from the 455 ps output budget puts host_rdata at
+       -76 ps and the ring's long output leg at -140 ps.
+     - Low (partly rejected)
+     - Port budgets count from the mean clock arrival at the registers, so insertion is not
+       taken from them. The ring register still moves to its exit edge, because the long leg on
+       the input side gives the 0 ns minimum input delay its hold margin.
+     - Sign-off timing of the host and ring ports at SS and FF on the first routed database
+   * - B2
+     - Twenty-eight gate levels in the pick loop take 1,176 ps even in SLVT, against about
+       1,000 ps left after uncertainty, clock-to-Q, setup and OCV.
+     - High
+     - Registered per-entry ready bits and a registered same-bank matrix bring the loop to
+       about 20 levels. Target at most 22 levels and 1,000 ps of cells and wire at SS.
+     - Loop path from trial synthesis and the placed run at SS with OCV; ``pick_loop``
+       (back-to-back commands to one bank under the DDR5 checker)
+   * - B3
+     - Three to four hold buffers per port input plus one per macro input exceed the
+       750 um2 budget.
+     - Medium (partly rejected)
+     - The port part does not hold, because input delays count from the mean clock arrival. The
+       macro part does, so one buffer per macro input (about 1,680) is budgeted, and the
+       per-cause report gets a row for port paths.
+     - Hold repair at SS, TT and FF with the per-cause hold report on the routed database
+   * - B4
+     - The one payload read port serves two picks in one cycle (O1 found from the macro pins).
+     - High
+     - As O1.
+     - As O1
+   * - B5
+     - With the macro rows centred, the south band has about 6,000 um2 for about 7,750 flops and
+       their logic (2,825 um2 of flops alone).
+     - Medium
+     - The macro rows sit north of centre, with bands of about 16 um north and 48 um south,
+       set from the trial netlist's cell area per band.
+     - CI floorplan check (cell area per band after global placement); global-route overflow of
+       the placed run
+   * - C1
+     - An XWRITE waits for a credit while a younger XREAD to the same line has its ID, so the
+       read issues first and returns the old line. RD after WR to one row can pass the same way.
+     - High
+     - A column command is not ready while an older entry to the same subchannel, bank group,
+       bank and row is queued and either of the two is a write.
+     - ``ordering``; counterexample of the protocol message model
+   * - C2
+     - After rst_ctl_n alone, write lines still owed for dropped commands arrive after the port
+       reopens and pair with the next write commands.
+     - High
+     - Owed lines are taken from host_wdata and discarded, and one completion with status 1 and
+       tag 0xFFFF is presented before the command port reopens.
+     - ``resets`` (rst_ctl_n with write lines owed, write in the first cycle after release)
+   * - C3
+     - The age limit blocks only the aged entry's bank, so a row-hit stream to other banks keeps
+       the data bus busy and an aged write, or a waiting SEND, starves.
+     - Medium
+     - An aged issuable entry, or a waiting SEND, blocks younger column commands of its
+       subchannel and younger precharges of its bank until it issues.
+     - ``hot_row`` (aged write beside a row-hit read stream), ``bus_share`` (SEND beside a
+       row-hit stream)
+   * - C4
+     - The synchronizer's output asserts asynchronously, so it reached synchronous-reset logic at
+       any point in the cycle, and flops of one domain could go metastable or enter reset in
+       different cycles.
+     - High
+     - Two more ordinary flops follow each reset synchronizer, so the reset that the logic sees
+       is synchronous on both edges.
+     - ``reset_sweep``; clock-domain crossing check of sign-off
+   * - C5
+     - Write completions had no reserved space. With host_cpl_ready low and writes draining,
+       a finished write has nowhere to put its completion.
+     - Medium
+     - WR and XWRITE issue only with a completion FIFO entry reserved for them.
+     - ``host_stall`` (completions held back during a write stream, no completion lost)
