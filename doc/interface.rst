@@ -26,9 +26,10 @@ rst_cfg_n  in    async, low   register-port reset
 ========== ===== ============ ===================================================
 
 The three functional clocks are asynchronous to each other. Each reset is asserted
-asynchronously and released synchronously inside the block. A reset pulse must last at least
-four cycles of its own clock while that clock runs, or any length while it is stopped, provided
-the clock then runs for four cycles with the reset asserted. The ports behind a reset report
+asynchronously and released synchronously inside the block. Because assertion is captured
+asynchronously, a pulse of 100 ps or more is seen even while its clock is stopped. The domain then
+stays in reset until its clock has run at least four edges after the pin is released, and the
+testbench holds each reset for at least four cycles of a running clock. The ports behind a reset report
 ready low from the first cycle after the assertion is seen and stay closed until the sequence in
 `Reset of one domain`_ has finished.
 
@@ -107,7 +108,8 @@ Ordering
 ~~~~~~~~
 
 * Two commands to the same subchannel, bank group, bank and row are issued in command order if
-  either of them is a write (WR or XWRITE). A read that follows a write to the same line
+  either of them is a write (WR or XWRITE). The rule compares the fields only, so it also holds
+  between the two DIMMs (an RD waits behind an older XWRITE with the same fields). A read that follows a write to the same line
   therefore returns the written line, and a read that precedes it returns the old one.
 * Two reads may pass each other. Commands to different rows, banks or subchannels have no order.
 * Persistent commands follow the same rule on the same fields. Once issued, the persistent DIMM
@@ -283,10 +285,8 @@ WR         0    CA[4:0]=01101, bank, group      as RD
 PREpb      0    CA[4:0]=11011, bank, group      one UI
 PREab      0    CA[4:0]=01011                   one UI
 REFab      0    CA[4:0]=10011                   one UI
-XREAD      1    CA[4:0]=11101, CA[9:5]=read ID  CA[13:0]={group, bank, column, row[1:0]}
-                                                then phases 2 and 3 carry row[16:2] as
-                                                CA[13:0] and CA[0]
-XWRITE     1    CA[4:0]=01101                   as XREAD, read ID field 0
+XREAD      1    CA[4:0]=11101, CA[9:5]=read ID  four UIs, see below
+XWRITE     1    CA[4:0]=01101                   four UIs, read ID field 0
 SEND       1    CA[4:0]=10111                   one UI
 ========== ==== =============================== =======================================
 
@@ -370,6 +370,8 @@ two writes to one line                           the later command's line remain
 two reads to one line                            both return the same line, order free
 both subchannels pick a column command together  A issues column commands in even cycles, B in
                                                  odd cycles; both are issued
+SEND claim and a column pick, one subchannel,    the SEND goes first, and the column command
+same cycle                                       waits for its next even or odd cycle
 SEND against a DRAM burst on one subchannel      whichever claims the data-bus slot first keeps
                                                  it; the other waits for the next free slot
                                                  with the idle cycle
@@ -392,7 +394,8 @@ rst_ctl_n alone (channel reset)
   dfi_reset_n stays low and channel enable stays 0 until software sets them, and the write
   credits are 0. Every command accepted before the reset and not yet completed is dropped. The
   lines of write commands that were accepted but whose lines had not arrived are still taken from
-  host_wdata and discarded, so the pairing of lines and commands stays right. Before the command
+  host_wdata and discarded, so the pairing of lines and commands stays right. Lines that arrived
+  ahead of their commands are kept for the next write commands. Before the command
   port reopens, one completion with status 1 (channel reset) and tag 0xFFFF is presented: it
   tells the host that every outstanding tag is void. The working copy is reloaded from the staged
   registers before the first issue.
