@@ -1,0 +1,144 @@
+include tools/tools.mk
+
+TOP     := thirsk_mcs
+BUILD   := build
+CONFIG  := signoff/$(TOP).toml
+FUNC_SDC  := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+MODELS  := models/fakeregfile_64x64.v models/fakeregfile_128x64.v
+
+.DELETE_ON_ERROR:
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+.PHONY: all synth floorplan place check-place check-floorplan equivalence early test model signoff clean FORCE
+
+all: place
+
+# DESIGN FILES
+json = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+RTL         := $(call json," ".join(d["files"]))
+BENCH_TOP   := $(call json,d["bench"]["top"])
+BENCH_FILES := $(call json," ".join(d["bench"]["files"]))
+BENCH_INC   := $(call json," ".join("-I" + i for i in d["bench"]["inc"]))
+PERIOD_NS   := $(call json,d["clocks"][0]["period_ns"])
+RUNS        := $(call json,"|".join(d["bench"]["plusargs"]))
+
+# CONTENT STAMPS
+# A stage reruns only when the content of its inputs or its command changes, never on dates alone.
+# $(call stamp,INPUT FILES,COMMAND TEXT)
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# SYNTHESIS
+SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+SYNTH_INPUTS  := design.json $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+
+$(BUILD)/synth/inputs.sha: $(SYNTH_INPUTS) FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_RUN) $(shell $(SYNTH_VERSION)))
+
+$(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha
+	$(SYNTH_RUN) $(BUILD)/synth $(TOP) $(FUNC_SDC) $(RTL) > $(BUILD)/synth/synth.log 2>&1 \
+	    || { tail -30 $(BUILD)/synth/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(BUILD)/synth/synth.log
+	@cat $(BUILD)/synth/vt.txt
+
+synth: $(SYNTH_NETLIST)
+
+# FLOORPLAN
+FLOW_FILES        := $(sort $(wildcard flow/*))
+FLOORPLAN_DB      := $(BUILD)/floorplan/$(TOP).odb
+FLOORPLAN_INPUTS   = $(SYNTH_NETLIST) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_FILES) tools/tools.mk
+
+$(BUILD)/floorplan/inputs.sha: $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),$(PNR) flow/floorplan.tcl)
+
+$(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha
+	BUILD=$(BUILD) SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC) THREADS=$(PNR_THREADS) $(PNR) -log $(BUILD)/floorplan/floorplan.log flow/floorplan.tcl
+
+floorplan: $(FLOORPLAN_DB)
+
+# PLACEMENT (scan swap, global placement, scan stitch)
+PLACE_DB      := $(BUILD)/place/$(TOP).odb
+PLACE_DEF     := $(BUILD)/place/$(TOP).def
+PLACE_NETLIST := $(BUILD)/place/$(TOP).v
+PLACE_INPUTS   = $(FLOORPLAN_DB) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_FILES) tools/tools.mk
+
+$(BUILD)/place/inputs.sha: $(PLACE_INPUTS) FORCE
+	$(call stamp,$(PLACE_INPUTS),$(PNR) flow/place.tcl)
+
+$(PLACE_DB) $(PLACE_DEF) $(PLACE_NETLIST) &: $(BUILD)/place/inputs.sha
+	BUILD=$(BUILD) SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC) THREADS=$(PNR_THREADS) $(PNR) -log $(BUILD)/place/place.log flow/place.tcl
+
+# The placed design must leave no endpoint unconstrained, no constraint that matches nothing,
+# no macro off its legal sites and no cell without both supplies.
+CHECK_PLACE_INPUTS = $(PLACE_DEF) $(FUNC_SDC) $(SHIFT_SDC) scripts/check_place.tcl
+
+$(BUILD)/place/check.sha: $(CHECK_PLACE_INPUTS) FORCE
+	$(call stamp,$(CHECK_PLACE_INPUTS),$(PNR))
+
+$(BUILD)/place/check.log: $(BUILD)/place/check.sha
+	DEF=$(PLACE_DEF) SDC=$(FUNC_SDC) MODE=func $(PNR) scripts/check_place.tcl > $@.func 2>&1 \
+	    || { grep -E '^FAIL|Error' $@.func; exit 1; }
+	DEF=$(PLACE_DEF) SDC=$(SHIFT_SDC) MODE=shift $(PNR) scripts/check_place.tcl > $@.shift 2>&1 \
+	    || { grep -E '^FAIL|Error' $@.shift; exit 1; }
+	@cat $@.func $@.shift > $@
+	@grep -h 'failures$$' $@
+
+check-place: $(BUILD)/place/check.log
+
+place: $(PLACE_DEF) check-place
+
+check-floorplan: $(PLACE_DEF)
+	BUILD=$(BUILD) DEF=$(PLACE_DEF) $(PNR) scripts/check_floorplan.tcl
+
+# EARLY SIGN-OFF on the placed design
+early: $(PLACE_DEF)
+	signoff run $(CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff/early
+
+# EQUIVALENCE of the placed netlist with the RTL, in functional mode
+EQ_DIR := $(BUILD)/eq
+
+$(EQ_DIR)/in/ref.v: $(SYNTH_NETLIST) $(PLACE_NETLIST)
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(EQUIV_REF) --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	    --findings $(EQ_DIR)/in/findings.txt -o $@ $(RTL)
+	touch $@.boxes
+	$(EQUIV_STRIP) $(PLACE_NETLIST) > $(EQ_DIR)/in/$(TOP).v
+	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
+	sed -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(foreach lib,$(realpath $(EQUIV_LIBS)),'$(lib)'))|" $(EQUIV_JOB) > $(EQ_DIR)/job.yaml
+
+equivalence: $(EQ_DIR)/in/ref.v
+	cd -P $(EQ_DIR) && $(EQUIV) --config job.yaml
+
+# TESTBENCH
+TEST_DIR := $(BUILD)/test
+
+$(TEST_DIR)/V$(BENCH_TOP): design.json $(RTL) $(MODELS) $(BENCH_FILES)
+	@test -n "$(BENCH_FILES)" || { echo "design.json names no testbench files"; exit 1; }
+	$(SIM) $(SIM_FLAGS) --top-module $(BENCH_TOP) -Mdir $(TEST_DIR) -o V$(BENCH_TOP) \
+	    $(BENCH_INC) $(RTL) $(MODELS) $(BENCH_FILES) > $(TEST_DIR).log 2>&1 || { tail -40 $(TEST_DIR).log; exit 1; }
+
+test: $(TEST_DIR)/V$(BENCH_TOP)
+	@failed=0; IFS='|'; for run in $(RUNS); do \
+	    name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
+	    unset IFS; $(TEST_DIR)/V$(BENCH_TOP) $(SIM_RUN_FLAGS) $$run +period_ns=$(PERIOD_NS) > $(TEST_DIR)/$$name.log 2>&1; \
+	    if [ "$$(tail -n 1 $(TEST_DIR)/$$name.log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(TEST_DIR)/$$name.log; then \
+	        echo "PASS $$name"; else echo "FAIL $$name"; tail -5 $(TEST_DIR)/$$name.log; failed=1; fi; \
+	    IFS='|'; done; exit $$failed
+
+# PROTOCOL MODELS
+-include model/murphi/model.mk
+
+# SIGN-OFF
+signoff: $(SYNTH_NETLIST) $(PLACE_DEF)
+	signoff run $(CONFIG)
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/eq $(BUILD)/test $(BUILD)/signoff
+
+FORCE:

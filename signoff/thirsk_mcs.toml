@@ -1,0 +1,85 @@
+include = "signoff/thirsk_mcs.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/thirsk_mcs.v"
+def = "build/final/thirsk_mcs.def"
+gds = "build/final/thirsk_mcs.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SCAN AND SHIFT PORTS
+# The chains are idle in the functional mode, and their ends take half a ck_ctl period outside.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+
+# The tester drives and strobes every port within one 10 ns scan_clk cycle, 4 ns on each side.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are inserted after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches join chain segments of different clock trees"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_ctl_n", "rst_mesh_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "in shift, scan_mode holds the reset synchronizers' outputs inactive and every register runs on scan_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ctl_n", "rst_mesh_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, asserted at once and released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_command_fifo.write_gray", "u_command_fifo.read_gray", "u_completion_fifo.write_gray", "u_completion_fifo.read_gray", "u_host.rbuf_read_gray", "u_read_buffer.write_gray", "u_write_buffer.retire_gray"]
+reason = "Gray-coded pointers of the command and completion FIFOs and of both line buffers, one bit changing per count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.forward_req", "u_regs.forward_ack", "u_regs.reload_needed", "u_clock_reset.drain_request", "u_clock_reset.drain_ack", "u_clock_reset.clear_request", "u_clock_reset.clear_ack", "u_clock_reset.ctl_running", "u_clock_reset.u_ctl_reset_sync.u_second"]
+reason = "request and acknowledge levels of the register port and of the reset sequence, each held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_command_fifo.storage", "u_completion_fifo.storage", "u_read_buffer.tags"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.forward_kind", "u_regs.forward_timing", "u_regs.forward_data", "u_regs.return_data", "u_host.slot_pointer", "u_clock_reset.host_case"]
+reason = "data held stable from before the request until after the acknowledge, and loaded only behind the synchronized request"
