@@ -1,0 +1,247 @@
+# SCAN FLOPS
+# Every rising and falling edge flop takes its scan twin in place. The twins
+# have QN only, so a chain inverts at each stage.
+proc swap_scan_flops {scan_enable} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^DFF[HL]Qx} $master]} {
+      error "$master at [$inst getName] has no scan twin"
+    }
+    if {![regexp {^DFF([HL])QN(x\d+)(_ASAP7_75t_\w+)$} $master -> edge size flavor]} {
+      continue
+    }
+    set twin [$db findMaster SDF${edge}${size}${flavor}]
+    set name [$inst getName]
+    set location [$inst getLocation]
+    set region [$inst getRegion]
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block $twin $name]
+    $scan setLocation {*}$location
+    if {$region ne "NULL"} { $region addInst $scan }
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} { [$scan findITerm $pin] connect $net }
+    }
+    [$scan findITerm SE] connect $scan_enable
+    incr count
+  }
+  return $count
+}
+
+# CLOCK DOMAINS
+# A scan flop belongs to the functional clock that reaches it, which is also
+# the tree that scan_clk takes in shift.
+proc scan_domains {clocks} {
+  set domains [dict create]
+  foreach clock $clocks {
+    foreach register [all_registers -clock $clock -edge_triggered] {
+      set name [[sta::sta_to_db_inst $register] getName]
+      if {![dict exists $domains $name]} { dict set domains $name $clock }
+    }
+  }
+  return $domains
+}
+
+# A first synchronizer stage takes its D straight from a flop of another domain.
+proc first_stages {domains} {
+  set block [ord::get_db_block]
+  set stages {}
+  dict for {name domain} $domains {
+    set data [[$block findInst $name] findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} { continue }
+    set net [$data getNet]
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [dict exists $domains [$driver getName]] \
+          && [dict get $domains [$driver getName]] ne $domain} {
+        lappend stages $name
+      }
+    }
+  }
+  return $stages
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# A net that drives nothing goes, with each driver that then drives nothing.
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]] > 0} { return }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { return }
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    set used 0
+    foreach iterm [$inst getITerms] {
+      set other [$iterm getNet]
+      if {$other eq "NULL" || [$other getSigType] ne "SIGNAL"} { continue }
+      if {[$iterm isOutputSignal]} { set used 1 } else { lappend inputs $other }
+    }
+    if {$used} { continue }
+    odb::dbInst_destroy $inst
+    foreach other $inputs { remove_unloaded $other }
+  }
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${name}_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# CHAINS
+# Chains are cut from the placed flops south to north in equal counts. In each
+# chain the flops of one clock domain follow each other in columns, so that a
+# chain changes tree at most once per domain, through a DLLx1 lockup latch on
+# the launching flop's clock.
+proc stitch_chains {chain_count domains} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set lockup [$db findMaster DLLx1_ASAP7_75t_$::primary]
+  set buffer [$db findMaster BUFx2_ASAP7_75t_$::primary]
+  set stages [first_stages $domains]
+
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] ne "NULL"} {
+      lassign [$inst getLocation] x y
+      lappend flops [list $inst $x $y [dict get $domains [$inst getName]]]
+    }
+  }
+  set flops [lsort -integer -index 2 $flops]
+  set total [llength $flops]
+  set lockups 0
+  set lengths {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $total / $chain_count}]
+    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    set members [lrange $flops $first $last]
+    set height [expr {max(2 * $dbu, [lindex $members end 2] - [lindex $members 0 2])}]
+
+    set by_domain [dict create]
+    foreach flop $members {
+      lassign $flop inst x y domain
+      set column [expr {$x / $height}]
+      set key [expr {$column % 2 ? -$y : $y}]
+      dict lappend by_domain $domain [list $inst $column $key]
+    }
+    set order {}
+    foreach domain [lsort [dict keys $by_domain]] {
+      foreach flop [lsort -integer -index 1 [lsort -integer -index 2 [dict get $by_domain $domain]]] {
+        lappend order [list [lindex $flop 0] $domain]
+      }
+    }
+    if {[[lindex $order end 0] getName] in $stages} {
+      set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
+    }
+
+    set previous [port_net "scan_in\[$chain\]"]
+    set previous_flop ""
+    foreach entry $order {
+      lassign $entry inst domain
+      if {$previous_flop ne "" && $domain ne [dict get $domains [$previous_flop getName]]} {
+        set latch [odb::dbInst_create $block $lockup "scan_lockup_${chain}_[incr lockups]"]
+        $latch setLocation {*}[$previous_flop getLocation]
+        $latch setPlacementStatus PLACED
+        [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
+        [$latch findITerm D] connect $previous
+        set previous [output_net $latch Q]
+      }
+      [$inst findITerm SI] connect $previous
+      set previous [output_net $inst QN]
+      set previous_flop $inst
+    }
+
+    # The port loses its constant driver and gets a buffer from the last flop.
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set constant [$bterm getNet]
+    if {$constant ne "NULL"} {
+      $bterm disconnect
+      remove_unloaded $constant
+    }
+    set out_net [odb::dbNet_create $block "scan_out_$chain"]
+    $bterm connect $out_net
+    set driver [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
+    $driver setLocation {*}[$previous_flop getLocation]
+    $driver setPlacementStatus PLACED
+    [$driver findITerm A] connect $previous
+    [$driver findITerm Y] connect $out_net
+    lappend lengths [llength $order]
+  }
+  return [list $lockups [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths]]
+}
+
+# SCAN ENABLE TREE
+# Loads are grouped by location into clusters of at most fanout pins, and a
+# buffer at each cluster's centre drives it, level by level up to the port.
+proc buffer_tree {net fanout master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  set buffers 0
+  set level 0
+  while {[llength $loads] > $fanout} {
+    set groups [expr {int(ceil([llength $loads] / double($fanout)))}]
+    set columns [expr {int(ceil(sqrt($groups)))}]
+    set located {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend located [list $iterm $x $y]
+    }
+    set located [lsort -integer -index 1 $located]
+    set next {}
+    set per_column [expr {int(ceil([llength $located] / double($columns)))}]
+    for {set c 0} {$c < $columns} {incr c} {
+      set column [lsort -integer -index 2 [lrange $located [expr {$c * $per_column}] [expr {($c + 1) * $per_column - 1}]]]
+      for {set i 0} {$i < [llength $column]} {incr i $fanout} {
+        set group [lrange $column $i [expr {$i + $fanout - 1}]]
+        set sum_x 0
+        set sum_y 0
+        set leaf [odb::dbNet_create $block "[$net getName]_tree_${level}_$buffers"]
+        foreach entry $group {
+          lassign $entry iterm x y
+          $iterm disconnect
+          $iterm connect $leaf
+          incr sum_x $x
+          incr sum_y $y
+        }
+        set inst [odb::dbInst_create $block $master "[$net getName]_buffer_${level}_[incr buffers]"]
+        $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $inst setPlacementStatus PLACED
+        [$inst findITerm Y] connect $leaf
+        set input [$inst findITerm A]
+        $input connect $net
+        lappend next $input
+      }
+    }
+    set loads $next
+    incr level
+  }
+  return [list $buffers $level]
+}
