@@ -1,0 +1,17 @@
+// Two-flop synchronizer of a level or a Gray-coded bus.
+module mcs_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic [WIDTH-1:0] stage;
+
+  always_ff @(posedge clk) begin
+    stage <= data_in;
+    data_out <= stage;
+  end
+
+endmodule
