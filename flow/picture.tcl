@@ -1,7 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set def $::env(DEF)
 set image $::env(IMAGE)
-set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.2}]
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 900}]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
@@ -13,5 +13,5 @@ foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
 read_def $def
 
 # Supply straps and rails hide the cells at this scale.
-save_image -resolution $resolution -display_option {Nets/Power false} \
+save_image -width $width -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} $image
