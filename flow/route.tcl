@@ -1,0 +1,92 @@
+source [file dirname [info script]]/scenes.tcl
+
+read_stage cts
+file mkdir $build/route
+read_modes
+bar_cells
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_modes
+
+# GLOBAL ROUTE
+# M2 loses capacity to the cell pins and the rails, and M3 to pin access, so
+# both are cut further than the upper layers. The grid's own straps on M5 to
+# M7 are seen by the router as blockages and need no adjustment here.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.15
+global_route \
+    -guide_file $build/route/$design.guide \
+    -congestion_report_file $build/route/congestion.rpt \
+    -critical_nets_percentage 10
+estimate_parasitics -global_routing
+report_scenes "global route"
+
+# REPAIR ON GLOBAL ROUTES
+# Delay cells are barred from here on. At SS they take about four times
+# their FF delay, and on the ring inputs' long leg one hold cell of the tree
+# stage took 290 ps of setup once the leg was routed. Setup repair can size
+# such cells up into buffers.
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -skip_pin_swap
+repair_timing -hold -hold_margin 3
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_scenes "global route repaired"
+report_flavors
+report_checks -path_delay max -scenes func_ss -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $build/route/global_setup.rpt
+
+# Detailed routing starts only near timing closure. ROUTE_SETUP_FLOOR (ps)
+# can lower the bar for a trial run.
+set floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR)] ? $::env(ROUTE_SETUP_FLOOR) : -30}]
+set worst [worst_slack -max -scene func_ss]
+if {$worst < $floor} {
+    write_def $build/route/${design}_global.def
+    error [format "setup WNS %.1f ps at SS is below %.1f ps: not routed in detail" $worst $floor]
+}
+
+# ANTENNAS
+# The kit's LEF has no antenna rules and no diode cell, so this is a check
+# that must stay at zero; a bridge is the only repair available.
+set antenna_violations [check_antennas -report_file $build/route/antenna_global.rpt]
+if {$antenna_violations > 0} {
+    repair_antennas "" -jumper_only
+}
+
+# DETAILED ROUTE
+detailed_route \
+    -output_drc $build/route/route_drc.rpt \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -verbose 0
+
+# FILL
+# A gap takes fill of its neighbors' flavor, so every flavor is offered.
+filler_placement {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+global_connect
+check_placement
+
+# SAVE
+# The database and DEF go out before extraction, which drops the router's
+# patches.
+write_db $build/route/$design.odb
+write_def $build/route/$design.def
+write_verilog $build/route/$design.v
+write_verilog -include_pwr_gnd $build/route/$design.pg.v
+
+# PARASITICS AND CONSTRAINTS
+# The kit has one set of extraction rules, so the three corners share it.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach corner {ss tt ff} {
+    write_spef $build/route/${design}_$corner.spef
+}
+foreach mode [dict keys $mode_sdc] {
+    write_sdc -mode $mode $build/route/${design}_$mode.sdc
+}
+read_spef $build/route/${design}_ss.spef
+report_scenes "routed"
