@@ -66,16 +66,40 @@
   ],
   "bench": {
     "top": "thirsk_mcs_tb",
-    "files": [],
+    "files": [
+      "tb/mcs_tb_pkg.sv",
+      "model/mcs_reference_model.sv",
+      "tb/mcs_cfg_driver.sv",
+      "tb/mcs_host_source.sv",
+      "tb/mcs_host_sink.sv",
+      "tb/mcs_scoreboard.sv",
+      "tb/mcs_rdimm_model.sv",
+      "tb/mcs_nvdimm_model.sv",
+      "tb/mcs_phy_model.sv",
+      "tb/mcs_ddr5_checker.sv",
+      "tb/thirsk_mcs_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=streams",
+      "+test=onegroup",
+      "+test=persistent",
+      "+test=mixed",
+      "+test=ordering",
+      "+test=aging",
+      "+test=channel_reset",
+      "+test=reset_sweep",
+      "+test=host_reset",
+      "+test=config",
+      "+test=random +seed=2"
     ]
   },
-  "spec": "doc/interface.rst",
-  "model": null,
+  "spec": "doc/specification.rst",
+  "model": "model/mcs_reference_model.sv",
   "macros": [
     "fakeregfile_64x64",
     "fakeregfile_128x64"

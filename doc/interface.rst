@@ -121,17 +121,21 @@ Throughput
 The peak is one line per ck_ctl cycle across both subchannels, for a row-hit stream that rotates
 over the bank groups. Expected figures, in lines per 1,000 ck_ctl cycles with no refresh due:
 
-=============================================== ==========
-Stream                                          Lines
-=============================================== ==========
-row-hit reads, all 8 bank groups of A and B     1000
+================================================ ==========
+Stream                                           Lines
+================================================ ==========
+row-hit reads, all 8 bank groups of A and B      1000
 row-hit writes, 5 or more bank groups of A and B 1000
-row-hit reads, one bank group of A and of B     400
-row-hit writes, one bank group of A and of B    222
-=============================================== ==========
+row-hit reads, one bank group of A and of B      333
+row-hit writes, one bank group of A and of B     200
+================================================ ==========
 
 The one-group figures follow from t_ccd_l (5 cycles) and t_ccd_l_wr (9 cycles) at their
-defaults.
+defaults. Because subchannel A issues column commands only in even cycles and B only in odd
+cycles, both are rounded up to an even spacing (6 and 10 cycles), so each subchannel moves one
+line every 6 cycles for reads and every 10 for writes. Without that rule the figures would be
+400 and 222. A 1,000-cycle window can catch one line less per subchannel than the mean, so the
+testbench accepts 331 and 198.
 
 Register port (ck_cfg, east edge)
 ---------------------------------
@@ -202,8 +206,8 @@ write_phase    0       phase of the first UI of WR
 age_limit      256     cycles after which a waiting entry blocks younger ones
 ============== ======= ==============================================================
 
-Column commands of one subchannel are at least two cycles apart (t_ccd_s, eight DRAM clocks), and
-so are ACTs to different bank groups by t_rrd_s. These two are fixed.
+Column commands of one subchannel are at least two cycles apart (t_ccd_s, eight DRAM clocks), a
+fixed spacing with no register field. t_rrd_s is a field and must not be set below 2.
 
 CTRL resets to 0. Its fields act on ck_ctl: a write to CTRL is acknowledged once ck_ctl has taken
 it. With channel enable at 0 the picker issues nothing, and only injected commands and refresh
@@ -271,7 +275,9 @@ Commands
 ~~~~~~~~
 
 A phase whose chip selects are both high is a deselect. One command starts per subchannel per
-cycle at most. Two-UI commands take phases p and p+1, so their first phase is 0, 1 or 2.
+cycle at most. Two-UI commands take phases p and p+1, so their first phase is 0, 1 or 2. As in
+DDR5, the chip select is low in the first UI of a command only, and high in the UIs that follow
+(the second UI of a two-UI command, phases 1 to 3 of XREAD and XWRITE).
 Field names are DDR5's. Unused CA bits are 0.
 
 ========== ==== =============================== =======================================
@@ -292,7 +298,8 @@ SEND       1    CA[4:0]=10111                   one UI
 
 XREAD and XWRITE take all four phases of one cycle: phase 0 the first UI, phase 1
 {group[2:0], bank[1:0], column[6:0], row[1:0]} in CA[13:0], phase 2 row[15:2] in CA[13:0], phase 3
-row[16] in CA[0]. RD and WR start in read_phase and write_phase. ACT, PRE and REF start in phase 0.
+row[16] in CA[0]. RD and WR start in read_phase and write_phase. ACT, PRE, REF and SEND start in
+phase 0. write_latency must be at least 3, and read_phase and write_phase at most 2.
 
 Data-bus slots
 ~~~~~~~~~~~~~~

@@ -1,0 +1,1262 @@
+// Self-checking top-level testbench of the channel scheduler.
+`timescale 1ns/1ps
+module thirsk_mcs_tb;
+
+  import mcs_tb_pkg::*;
+
+  // CLOCKS
+  real  ctl_period;
+  real  mesh_period;
+  real  cfg_period;
+  logic ck_ctl;
+  logic ck_mesh;
+  logic ck_cfg;
+  logic scan_clk;
+  bit   ctl_running;
+  int   ctl_cycle;
+  int   mesh_cycle;
+
+  // RESETS
+  logic rst_ctl_n;
+  logic rst_mesh_n;
+  logic rst_cfg_n;
+  logic active;
+
+  // HOST PORT
+  logic          host_cmd_valid;
+  logic [63:0]   host_cmd_data;
+  logic          host_cmd_ready;
+  logic          host_wdata_valid;
+  logic [639:0]  host_wdata_data;
+  logic          host_wdata_ready;
+  logic          host_rdata_valid;
+  logic [639:0]  host_rdata_data;
+  logic          host_rdata_ready;
+  logic          host_cpl_valid;
+  logic [31:0]   host_cpl_data;
+  logic          host_cpl_ready;
+
+  // REGISTER PORT
+  logic          cfg_req;
+  logic          cfg_write;
+  logic [11:0]   cfg_addr;
+  logic [31:0]   cfg_wdata;
+  logic          cfg_ack;
+  logic [31:0]   cfg_rdata;
+
+  // RING AND SCAN
+  logic [287:0]  ring_eastbound_in;
+  logic [287:0]  ring_eastbound_out;
+  logic [287:0]  ring_westbound_in;
+  logic [287:0]  ring_westbound_out;
+  logic          scan_mode;
+  logic          scan_en;
+  logic [31:0]   scan_in;
+  logic [31:0]   scan_out;
+
+  // DFI
+  logic [13:0]   dfi_a_address_p0;
+  logic [13:0]   dfi_a_address_p1;
+  logic [13:0]   dfi_a_address_p2;
+  logic [13:0]   dfi_a_address_p3;
+  logic [1:0]    dfi_a_cs_p0;
+  logic [1:0]    dfi_a_cs_p1;
+  logic [1:0]    dfi_a_cs_p2;
+  logic [1:0]    dfi_a_cs_p3;
+  logic          dfi_a_wrdata_en;
+  logic [319:0]  dfi_a_wrdata;
+  logic          dfi_a_rddata_en;
+  logic [319:0]  dfi_a_rddata;
+  logic          dfi_a_rddata_valid;
+  logic [4:0]    dfi_a_rddata_rid;
+  logic          dfi_a_read_ready;
+  logic          dfi_a_write_credit;
+  logic [13:0]   dfi_b_address_p0;
+  logic [13:0]   dfi_b_address_p1;
+  logic [13:0]   dfi_b_address_p2;
+  logic [13:0]   dfi_b_address_p3;
+  logic [1:0]    dfi_b_cs_p0;
+  logic [1:0]    dfi_b_cs_p1;
+  logic [1:0]    dfi_b_cs_p2;
+  logic [1:0]    dfi_b_cs_p3;
+  logic          dfi_b_wrdata_en;
+  logic [319:0]  dfi_b_wrdata;
+  logic          dfi_b_rddata_en;
+  logic [319:0]  dfi_b_rddata;
+  logic          dfi_b_rddata_valid;
+  logic [4:0]    dfi_b_rddata_rid;
+  logic          dfi_b_read_ready;
+  logic          dfi_b_write_credit;
+  logic          dfi_reset_n;
+
+  // BENCH STATE
+  string   test;
+  int      seed;
+  timing_t timing_in_force;
+  timing_t timing_loading;
+  logic    load_pending;
+  logic    refresh_enabled;
+  logic    dimm_reset_n;
+  int      credits;
+  int      next_tag;
+  int      failures;
+  real     watchdog_ns;
+  string   shortfalls [$];
+
+  // CLOCK GENERATION
+  initial begin
+    ctl_period = 1.176;
+    mesh_period = 0.909;
+    cfg_period = 10.0;
+    ctl_running = 1;
+    ck_ctl = 0;
+    ck_mesh = 0;
+    ck_cfg = 0;
+    scan_clk = 0;
+    ctl_cycle = 0;
+    mesh_cycle = 0;
+    if ($value$plusargs("period_ns=%f", ctl_period)) begin
+    end
+    if ($value$plusargs("mesh_period_ns=%f", mesh_period)) begin
+    end
+  end
+
+  always begin
+    #(ctl_period / 2.0);
+    if (ctl_running || ck_ctl) ck_ctl = !ck_ctl;
+  end
+
+  // The seed moves ck_mesh and ck_cfg against ck_ctl, so runs sample different crossing phases.
+  initial begin
+    int phase_seed;
+    phase_seed = 1;
+    if ($value$plusargs("seed=%d", phase_seed)) begin
+    end
+    #(0.237 + 0.053 * (phase_seed % 17));
+    forever begin
+      #(mesh_period / 2.0);
+      ck_mesh = !ck_mesh;
+    end
+  end
+
+  initial begin
+    int phase_seed;
+    phase_seed = 1;
+    if ($value$plusargs("seed=%d", phase_seed)) begin
+    end
+    #(1.31 + 0.29 * (phase_seed % 13));
+    forever begin
+      #(cfg_period / 2.0);
+      ck_cfg = !ck_cfg;
+    end
+  end
+
+  always @(posedge ck_ctl) ctl_cycle <= ctl_cycle + 1;
+  always @(posedge ck_mesh) mesh_cycle <= mesh_cycle + 1;
+
+  // DESIGN
+  thirsk_mcs dut (
+    .ck_ctl             (ck_ctl),
+    .ck_mesh            (ck_mesh),
+    .ck_cfg             (ck_cfg),
+    .scan_clk           (scan_clk),
+    .rst_ctl_n          (rst_ctl_n),
+    .rst_mesh_n         (rst_mesh_n),
+    .rst_cfg_n          (rst_cfg_n),
+    .scan_mode          (scan_mode),
+    .scan_en            (scan_en),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out),
+    .host_cmd_valid     (host_cmd_valid),
+    .host_cmd_data      (host_cmd_data),
+    .host_cmd_ready     (host_cmd_ready),
+    .host_wdata_valid   (host_wdata_valid),
+    .host_wdata_data    (host_wdata_data),
+    .host_wdata_ready   (host_wdata_ready),
+    .host_rdata_valid   (host_rdata_valid),
+    .host_rdata_data    (host_rdata_data),
+    .host_rdata_ready   (host_rdata_ready),
+    .host_cpl_valid     (host_cpl_valid),
+    .host_cpl_data      (host_cpl_data),
+    .host_cpl_ready     (host_cpl_ready),
+    .cfg_req            (cfg_req),
+    .cfg_write          (cfg_write),
+    .cfg_addr           (cfg_addr),
+    .cfg_wdata          (cfg_wdata),
+    .cfg_ack            (cfg_ack),
+    .cfg_rdata          (cfg_rdata),
+    .ring_eastbound_in  (ring_eastbound_in),
+    .ring_eastbound_out (ring_eastbound_out),
+    .ring_westbound_in  (ring_westbound_in),
+    .ring_westbound_out (ring_westbound_out),
+    .dfi_a_address_p0   (dfi_a_address_p0),
+    .dfi_a_address_p1   (dfi_a_address_p1),
+    .dfi_a_address_p2   (dfi_a_address_p2),
+    .dfi_a_address_p3   (dfi_a_address_p3),
+    .dfi_a_cs_p0        (dfi_a_cs_p0),
+    .dfi_a_cs_p1        (dfi_a_cs_p1),
+    .dfi_a_cs_p2        (dfi_a_cs_p2),
+    .dfi_a_cs_p3        (dfi_a_cs_p3),
+    .dfi_a_wrdata_en    (dfi_a_wrdata_en),
+    .dfi_a_wrdata       (dfi_a_wrdata),
+    .dfi_a_rddata_en    (dfi_a_rddata_en),
+    .dfi_a_rddata       (dfi_a_rddata),
+    .dfi_a_rddata_valid (dfi_a_rddata_valid),
+    .dfi_a_rddata_rid   (dfi_a_rddata_rid),
+    .dfi_a_read_ready   (dfi_a_read_ready),
+    .dfi_a_write_credit (dfi_a_write_credit),
+    .dfi_b_address_p0   (dfi_b_address_p0),
+    .dfi_b_address_p1   (dfi_b_address_p1),
+    .dfi_b_address_p2   (dfi_b_address_p2),
+    .dfi_b_address_p3   (dfi_b_address_p3),
+    .dfi_b_cs_p0        (dfi_b_cs_p0),
+    .dfi_b_cs_p1        (dfi_b_cs_p1),
+    .dfi_b_cs_p2        (dfi_b_cs_p2),
+    .dfi_b_cs_p3        (dfi_b_cs_p3),
+    .dfi_b_wrdata_en    (dfi_b_wrdata_en),
+    .dfi_b_wrdata       (dfi_b_wrdata),
+    .dfi_b_rddata_en    (dfi_b_rddata_en),
+    .dfi_b_rddata       (dfi_b_rddata),
+    .dfi_b_rddata_valid (dfi_b_rddata_valid),
+    .dfi_b_rddata_rid   (dfi_b_rddata_rid),
+    .dfi_b_read_ready   (dfi_b_read_ready),
+    .dfi_b_write_credit (dfi_b_write_credit),
+    .dfi_reset_n        (dfi_reset_n)
+  );
+
+  // READ IDS HELD BY EACH PERSISTENT DIMM
+  logic [31:0]   ids_busy_a;
+  logic [31:0]   ids_busy_b;
+
+  // PACKED DFI COMMAND PHASES
+  logic [55:0] address_a;
+  logic [7:0]  select_a;
+  logic [55:0] address_b;
+  logic [7:0]  select_b;
+  assign address_a = {dfi_a_address_p3, dfi_a_address_p2, dfi_a_address_p1, dfi_a_address_p0};
+  assign select_a = {dfi_a_cs_p3, dfi_a_cs_p2, dfi_a_cs_p1, dfi_a_cs_p0};
+  assign address_b = {dfi_b_address_p3, dfi_b_address_p2, dfi_b_address_p1, dfi_b_address_p0};
+  assign select_b = {dfi_b_cs_p3, dfi_b_cs_p2, dfi_b_cs_p1, dfi_b_cs_p0};
+  assign dimm_reset_n = active && dfi_reset_n === 1'b1;
+
+  // HOST SIDE MODELS
+  mcs_host_source u_source (
+    .ck_mesh          (ck_mesh),
+    .rst_mesh_n       (rst_mesh_n),
+    .host_cmd_valid   (host_cmd_valid),
+    .host_cmd_data    (host_cmd_data),
+    .host_cmd_ready   (host_cmd_ready),
+    .host_wdata_valid (host_wdata_valid),
+    .host_wdata_data  (host_wdata_data),
+    .host_wdata_ready (host_wdata_ready)
+  );
+
+  mcs_host_sink u_sink (
+    .ck_mesh          (ck_mesh),
+    .rst_mesh_n       (rst_mesh_n),
+    .host_rdata_valid (host_rdata_valid),
+    .host_rdata_ready (host_rdata_ready),
+    .host_cpl_valid   (host_cpl_valid),
+    .host_cpl_ready   (host_cpl_ready)
+  );
+
+  mcs_cfg_driver u_cfg (
+    .ck_cfg    (ck_cfg),
+    .rst_cfg_n (rst_cfg_n),
+    .active    (active),
+    .cfg_req   (cfg_req),
+    .cfg_write (cfg_write),
+    .cfg_addr  (cfg_addr),
+    .cfg_wdata (cfg_wdata),
+    .cfg_ack   (cfg_ack),
+    .cfg_rdata (cfg_rdata)
+  );
+
+  // DIMMS AND PHY OF SUBCHANNEL A
+  logic          rdimm_a_drive;
+  logic          rdimm_a_preamble;
+  logic [319:0]  rdimm_a_data;
+  logic          persistent_a_drive;
+  logic          persistent_a_preamble;
+  logic [319:0]  persistent_a_data;
+  logic [4:0]    persistent_a_rid;
+  logic [3:0]    landed_valid;
+  logic [127:0]  landed_key;
+  logic [2559:0] landed_data;
+
+  mcs_rdimm_model #(.SUBCHANNEL(0)) u_rdimm_a (
+    .ck_ctl       (ck_ctl),
+    .cycle        (ctl_cycle),
+    .dfi_reset_n  (dimm_reset_n),
+    .address      (address_a),
+    .chip_select  (select_a),
+    .wrdata_en    (dfi_a_wrdata_en),
+    .wrdata       (dfi_a_wrdata),
+    .timing       (timing_in_force),
+    .drive        (rdimm_a_drive),
+    .preamble     (rdimm_a_preamble),
+    .drive_data   (rdimm_a_data),
+    .landed_valid (landed_valid[0]),
+    .landed_key   (landed_key[31:0]),
+    .landed_data  (landed_data[639:0])
+  );
+
+  mcs_nvdimm_model #(.SUBCHANNEL(0)) u_persistent_a (
+    .ck_ctl         (ck_ctl),
+    .cycle          (ctl_cycle),
+    .dfi_reset_n    (dimm_reset_n),
+    .active         (active),
+    .address        (address_a),
+    .chip_select    (select_a),
+    .wrdata         (dfi_a_wrdata),
+    .timing         (timing_in_force),
+    .other_ids_busy (ids_busy_b),
+    .ids_busy       (ids_busy_a),
+    .read_ready     (dfi_a_read_ready),
+    .write_credit   (dfi_a_write_credit),
+    .drive          (persistent_a_drive),
+    .preamble       (persistent_a_preamble),
+    .drive_data     (persistent_a_data),
+    .drive_rid      (persistent_a_rid),
+    .landed_valid   (landed_valid[1]),
+    .landed_key     (landed_key[63:32]),
+    .landed_data    (landed_data[1279:640])
+  );
+
+  mcs_phy_model u_phy_a (
+    .ck_ctl              (ck_ctl),
+    .cycle               (ctl_cycle),
+    .rdimm_drive         (rdimm_a_drive),
+    .rdimm_preamble      (rdimm_a_preamble),
+    .rdimm_data          (rdimm_a_data),
+    .persistent_drive    (persistent_a_drive),
+    .persistent_preamble (persistent_a_preamble),
+    .persistent_data     (persistent_a_data),
+    .persistent_read_id  (persistent_a_rid),
+    .wrdata_en           (dfi_a_wrdata_en),
+    .rddata_en           (dfi_a_rddata_en),
+    .rddata              (dfi_a_rddata),
+    .rddata_valid        (dfi_a_rddata_valid),
+    .rddata_rid          (dfi_a_rddata_rid)
+  );
+
+  mcs_ddr5_checker #(.SUBCHANNEL(0)) u_checker_a (
+    .ck_ctl          (ck_ctl),
+    .cycle           (ctl_cycle),
+    .active          (active),
+    .rst_ctl_n       (rst_ctl_n),
+    .dfi_reset_n     (dfi_reset_n),
+    .address         (address_a),
+    .chip_select     (select_a),
+    .wrdata_en       (dfi_a_wrdata_en),
+    .rddata_en       (dfi_a_rddata_en),
+    .timing          (timing_in_force),
+    .refresh_enabled (refresh_enabled)
+  );
+
+  // DIMMS AND PHY OF SUBCHANNEL B
+  logic          rdimm_b_drive;
+  logic          rdimm_b_preamble;
+  logic [319:0]  rdimm_b_data;
+  logic          persistent_b_drive;
+  logic          persistent_b_preamble;
+  logic [319:0]  persistent_b_data;
+  logic [4:0]    persistent_b_rid;
+
+  mcs_rdimm_model #(.SUBCHANNEL(1)) u_rdimm_b (
+    .ck_ctl       (ck_ctl),
+    .cycle        (ctl_cycle),
+    .dfi_reset_n  (dimm_reset_n),
+    .address      (address_b),
+    .chip_select  (select_b),
+    .wrdata_en    (dfi_b_wrdata_en),
+    .wrdata       (dfi_b_wrdata),
+    .timing       (timing_in_force),
+    .drive        (rdimm_b_drive),
+    .preamble     (rdimm_b_preamble),
+    .drive_data   (rdimm_b_data),
+    .landed_valid (landed_valid[2]),
+    .landed_key   (landed_key[95:64]),
+    .landed_data  (landed_data[1919:1280])
+  );
+
+  mcs_nvdimm_model #(.SUBCHANNEL(1)) u_persistent_b (
+    .ck_ctl         (ck_ctl),
+    .cycle          (ctl_cycle),
+    .dfi_reset_n    (dimm_reset_n),
+    .active         (active),
+    .address        (address_b),
+    .chip_select    (select_b),
+    .wrdata         (dfi_b_wrdata),
+    .timing         (timing_in_force),
+    .other_ids_busy (ids_busy_a),
+    .ids_busy       (ids_busy_b),
+    .read_ready     (dfi_b_read_ready),
+    .write_credit   (dfi_b_write_credit),
+    .drive          (persistent_b_drive),
+    .preamble       (persistent_b_preamble),
+    .drive_data     (persistent_b_data),
+    .drive_rid      (persistent_b_rid),
+    .landed_valid   (landed_valid[3]),
+    .landed_key     (landed_key[127:96]),
+    .landed_data    (landed_data[2559:1920])
+  );
+
+  mcs_phy_model u_phy_b (
+    .ck_ctl              (ck_ctl),
+    .cycle               (ctl_cycle),
+    .rdimm_drive         (rdimm_b_drive),
+    .rdimm_preamble      (rdimm_b_preamble),
+    .rdimm_data          (rdimm_b_data),
+    .persistent_drive    (persistent_b_drive),
+    .persistent_preamble (persistent_b_preamble),
+    .persistent_data     (persistent_b_data),
+    .persistent_read_id  (persistent_b_rid),
+    .wrdata_en           (dfi_b_wrdata_en),
+    .rddata_en           (dfi_b_rddata_en),
+    .rddata              (dfi_b_rddata),
+    .rddata_valid        (dfi_b_rddata_valid),
+    .rddata_rid          (dfi_b_rddata_rid)
+  );
+
+  mcs_ddr5_checker #(.SUBCHANNEL(1)) u_checker_b (
+    .ck_ctl          (ck_ctl),
+    .cycle           (ctl_cycle),
+    .active          (active),
+    .rst_ctl_n       (rst_ctl_n),
+    .dfi_reset_n     (dfi_reset_n),
+    .address         (address_b),
+    .chip_select     (select_b),
+    .wrdata_en       (dfi_b_wrdata_en),
+    .rddata_en       (dfi_b_rddata_en),
+    .timing          (timing_in_force),
+    .refresh_enabled (refresh_enabled)
+  );
+
+  mcs_scoreboard u_scoreboard (
+    .ck_mesh          (ck_mesh),
+    .ck_ctl           (ck_ctl),
+    .rst_ctl_n        (rst_ctl_n),
+    .rst_mesh_n       (rst_mesh_n),
+    .active           (active),
+    .ctl_period       (ctl_period),
+    .host_cmd_valid   (host_cmd_valid),
+    .host_cmd_data    (host_cmd_data),
+    .host_cmd_ready   (host_cmd_ready),
+    .host_wdata_valid (host_wdata_valid),
+    .host_wdata_data  (host_wdata_data),
+    .host_wdata_ready (host_wdata_ready),
+    .host_rdata_valid (host_rdata_valid),
+    .host_rdata_data  (host_rdata_data),
+    .host_rdata_ready (host_rdata_ready),
+    .host_cpl_valid   (host_cpl_valid),
+    .host_cpl_data    (host_cpl_data),
+    .host_cpl_ready   (host_cpl_ready),
+    .landed_valid     (landed_valid),
+    .landed_key       (landed_key),
+    .landed_data      (landed_data)
+  );
+
+  // PIN CHECKS ACROSS BOTH SUBCHANNELS
+  always @(posedge ck_ctl) begin
+    if (active && rst_ctl_n === 1'b1) begin
+      if (u_checker_a.column_parity >= 0 && u_checker_a.column_parity == u_checker_b.column_parity) begin
+        $error("DDR5 cycle %0d: both subchannels issue column commands in cycles of the same parity", ctl_cycle);
+        failures++;
+      end
+      if ((ids_busy_a & ids_busy_b) != 0) begin
+        $error("PERSISTENT cycle %0d: read IDs %h outstanding on both subchannels", ctl_cycle, ids_busy_a & ids_busy_b);
+        failures++;
+      end
+      if (scan_out !== 32'h0) begin
+        $error("SCAN cycle %0d: scan_out is %h in functional mode", ctl_cycle, scan_out);
+        failures++;
+      end
+      if ($isunknown({select_a, select_b, dfi_a_wrdata_en, dfi_b_wrdata_en, dfi_a_rddata_en, dfi_b_rddata_en, dfi_reset_n})) begin
+        $error("DFI cycle %0d: unknown control output", ctl_cycle);
+        failures++;
+      end
+    end
+  end
+
+  // RING PASS-THROUGH
+  logic [287:0] ring_east_expected;
+  logic [287:0] ring_west_expected;
+  logic         ring_primed;
+
+  always @(posedge ck_mesh) begin
+    if (active && ring_primed) begin
+      if (ring_eastbound_out !== ring_east_expected || ring_westbound_out !== ring_west_expected) begin
+        $error("RING %0t: ring output is not its input delayed by one ck_mesh cycle", $realtime);
+        failures++;
+      end
+    end
+    ring_east_expected = ring_eastbound_in;
+    ring_west_expected = ring_westbound_in;
+    ring_primed = active;
+  end
+
+  always @(negedge ck_mesh) begin
+    ring_eastbound_in <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    ring_westbound_in <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+  end
+
+  // WORKING COPY SWITCH
+  // The block copies staged values only while quiet, so the switch is taken at the first cycle after the
+  // LOAD request with no command on the pins and no data burst pending.
+  always @(posedge ck_ctl) begin
+    if (load_pending && u_checker_a.busy_until < ctl_cycle && u_checker_b.busy_until < ctl_cycle &&
+        select_a === 8'hFF && select_b === 8'hFF) begin
+      timing_in_force <= timing_loading;
+      load_pending <= 0;
+    end
+  end
+
+  // BASIC STEPS
+  task automatic wait_ctl(input int cycles);
+    repeat (cycles) @(posedge ck_ctl);
+  endtask
+
+  task automatic wait_mesh(input int cycles);
+    repeat (cycles) @(posedge ck_mesh);
+  endtask
+
+  task automatic fail(input string message);
+    failures++;
+    $error("BENCH %0t: %s", $realtime, message);
+  endtask
+
+  function automatic logic [15:0] take_tag();
+    logic [15:0] tag;
+    tag = next_tag[15:0];
+    next_tag = (next_tag + 1) % 65535;
+    return tag;
+  endfunction
+
+  function automatic logic [639:0] random_line();
+    logic [639:0] line;
+    for (int word = 0; word < 20; word++) line[32 * word +: 32] = $urandom;
+    return line;
+  endfunction
+
+  task automatic issue(input logic [1:0] op, input int subchannel, input int group, input int bank,
+                       input int row, input int column, output logic [15:0] tag);
+    tag = take_tag();
+    u_source.push_command(command_word(op, subchannel, group, bank, row, column, tag));
+    if (op == OP_WR || op == OP_XWRITE) u_source.push_line(random_line());
+  endtask
+
+  task automatic send(input logic [1:0] op, input int subchannel, input int group, input int bank,
+                      input int row, input int column);
+    logic [15:0] tag;
+    issue(op, subchannel, group, bank, row, column, tag);
+  endtask
+
+  task automatic wait_idle(input int limit_cycles);
+    int waited;
+    waited = 0;
+    while ((u_source.queued() != 0 || u_scoreboard.model.unfinished() != 0) && waited < limit_cycles) begin
+      wait_ctl(1);
+      waited++;
+    end
+    if (waited >= limit_cycles) begin
+      fail($sformatf("traffic did not drain: %0d queued at the host, %0d commands outstanding",
+                     u_source.queued(), u_scoreboard.model.unfinished()));
+    end
+    wait_ctl(40);
+  endtask
+
+  // REGISTER STEPS
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    u_cfg.write_register(address, data);
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    u_cfg.read_register(address, data);
+  endtask
+
+  task automatic load(input timing_t value);
+    logic [31:0] staged;
+    for (logic [11:0] address = REG_TIMING0; address <= REG_AGE; address++) begin
+      write_register(address, register_word(value, address));
+    end
+    timing_loading = value;
+    load_pending = 1;
+    write_register(REG_LOAD, 32'h1);
+    wait_ctl(2);
+    if (load_pending) fail("LOAD was acknowledged but the pins never went quiet");
+    timing_in_force = value;
+    load_pending = 0;
+    read_register(REG_STATUS, staged);
+    if (!staged[3]) fail($sformatf("STATUS %h does not show the working copy loaded after LOAD", staged));
+  endtask
+
+  task automatic start_channel(input bit refresh);
+    logic [31:0] status;
+    u_persistent_a.free_slots = credits;
+    u_persistent_b.free_slots = credits;
+    u_persistent_a.credit_capacity = credits;
+    u_persistent_b.credit_capacity = credits;
+    write_register(REG_CREDITS, {17'h0, credits[6:0], 1'b0, credits[6:0]});
+    write_register(REG_CTRL, CTRL_DFI_RESET_RELEASE);
+    write_register(REG_CTRL, CTRL_DFI_RESET_RELEASE | CTRL_ENABLE | (refresh ? CTRL_REFRESH : 32'h0));
+    refresh_enabled = refresh;
+    read_register(REG_STATUS, status);
+    if (status[0] !== 1'b1 || status[2] !== 1'b1) fail($sformatf("STATUS %h after enable: channel enable or dfi_reset_n not set", status));
+  endtask
+
+  task automatic initialize(input bit refresh, input timing_t value);
+    load(value);
+    start_channel(refresh);
+  endtask
+
+  // RESETS
+  task automatic power_on();
+    rst_ctl_n = 0;
+    rst_mesh_n = 0;
+    rst_cfg_n = 0;
+    active = 0;
+    #(cfg_period * 8);
+    @(negedge ck_cfg);
+    rst_cfg_n = 1;
+    @(negedge ck_mesh);
+    rst_mesh_n = 1;
+    @(negedge ck_ctl);
+    rst_ctl_n = 1;
+    wait_ctl(2);
+    active = 1;
+  endtask
+
+  task automatic channel_reset_pulse(input real offset_ns, input int cycles);
+    @(posedge ck_ctl);
+    #(offset_ns);
+    rst_ctl_n = 0;
+    refresh_enabled = 0;
+    timing_in_force = u_cfg.staged;
+    load_pending = 0;
+    wait_ctl(cycles);
+    #(0.3);
+    rst_ctl_n = 1;
+  endtask
+
+  task automatic wait_reset_completion(input int earlier);
+    int waited;
+    waited = 0;
+    while (u_scoreboard.reset_completions == earlier && waited < 5000) begin
+      wait_mesh(1);
+      waited++;
+    end
+    if (waited >= 5000) fail("no channel-reset completion (status 1, tag FFFF) after rst_ctl_n");
+  endtask
+
+  // THROUGHPUT WINDOW
+  task automatic measure(input int settle_commands, input string figure, input int goal, input bit at_least);
+    int start;
+    int lines;
+    start = u_checker_a.data_commands + u_checker_b.data_commands + settle_commands;
+    while (u_checker_a.data_commands + u_checker_b.data_commands < start) wait_ctl(1);
+    start = u_checker_a.data_commands + u_checker_b.data_commands;
+    wait_ctl(1000);
+    lines = u_checker_a.data_commands + u_checker_b.data_commands - start;
+    $display("FIGURE %s %0d", figure, lines);
+
+    // A shortfall is reported at the end, so that every figure of the run is printed.
+    if (at_least && lines < goal) shortfalls.push_back($sformatf("%s is %0d lines per 1000 cycles, below %0d", figure, lines, goal));
+    if (!at_least && lines > goal) shortfalls.push_back($sformatf("%s is %0d, above %0d", figure, lines, goal));
+  endtask
+
+  task automatic open_rows(input int bank, input int row_base);
+    for (int subchannel = 0; subchannel < 2; subchannel++) begin
+      for (int group = 0; group < 8; group++) send(OP_RD, subchannel, group, bank, row_base + group, 127);
+    end
+    wait_idle(4000);
+  endtask
+
+  // PIN WATCH FOR DIRECTED WAITS
+  logic      watch_armed;
+  int        watch_subchannel;
+  dfi_kind_t watch_kind;
+  int        watch_group;
+  int        watch_bank;
+  int        watch_row;
+  realtime   watch_time;
+
+  initial watch_armed = 0;
+
+  always @(posedge ck_ctl) begin
+    dfi_command_t command;
+    if (watch_armed) begin
+      command = decode_command(watch_subchannel ? address_b : address_a, watch_subchannel ? select_b : select_a);
+      if (command.kind == watch_kind && command.group == watch_group && command.bank == watch_bank &&
+          (watch_row < 0 || command.row == watch_row)) begin
+        watch_armed = 0;
+        watch_time = $realtime;
+      end
+    end
+  end
+
+  task automatic watch_for(input int subchannel, input dfi_kind_t kind, input int group, input int bank, input int row);
+    watch_subchannel = subchannel;
+    watch_kind = kind;
+    watch_group = group;
+    watch_bank = bank;
+    watch_row = row;
+    watch_armed = 1;
+  endtask
+
+  task automatic wait_watch(input int limit_cycles, input string what);
+    int waited;
+    waited = 0;
+    while (watch_armed && waited < limit_cycles) begin
+      wait_ctl(1);
+      waited++;
+    end
+    if (watch_armed) begin
+      fail($sformatf("%s never reached the pins", what));
+      watch_armed = 0;
+    end
+  endtask
+
+  task automatic wait_accepted(input logic [15:0] tag, output realtime accepted);
+    int waited;
+    waited = 0;
+    while (!u_scoreboard.model.outstanding.exists(tag) && waited < 20000) begin
+      wait_mesh(1);
+      waited++;
+    end
+    accepted = u_scoreboard.model.outstanding.exists(tag) ? u_scoreboard.model.outstanding[tag].accepted : $realtime;
+  endtask
+
+  task automatic random_traffic(input int count, input int groups, input int rows, input int columns, input int row_base);
+    for (int index = 0; index < count; index++) begin
+      send($urandom_range(3), $urandom_range(1), $urandom_range(groups - 1), $urandom_range(1),
+           row_base + $urandom_range(rows - 1), $urandom_range(columns - 1));
+    end
+  endtask
+
+  function automatic int ids_outstanding();
+    return $countones(ids_busy_a) + $countones(ids_busy_b);
+  endfunction
+
+  // Fill the queue behind 32 XREADs whose data the persistent DIMMs hold back.
+  task automatic fill_queue();
+    int waited;
+    int closed;
+    logic [31:0] status;
+    u_persistent_a.hold_ready = 1;
+    u_persistent_b.hold_ready = 1;
+    for (int index = 0; index < 8; index++) send(index % 2 ? OP_WR : OP_RD, index % 2, index % 8, 2, 60, index);
+    for (int index = 0; index < 120; index++) send(OP_XREAD, index % 2, index % 8, index % 4, 2000 + index, index % 128);
+    waited = 0;
+    closed = 0;
+    while ((ids_outstanding() < 32 || closed < 40) && waited < 20000) begin
+      wait_mesh(1);
+      waited++;
+      closed = (host_cmd_ready === 1'b0) ? closed + 1 : 0;
+    end
+    if (ids_outstanding() < 32 || closed < 40) fail($sformatf("queue not full: %0d read IDs outstanding", ids_outstanding()));
+    read_register(REG_STATUS, status);
+    $display("BENCH %0t: queue full, STATUS %h (%0d entries, %0d read IDs)", $realtime, status, status[15:8], status[21:16]);
+    if (status[21:16] != 32) fail($sformatf("STATUS shows %0d read IDs outstanding, 32 expected", status[21:16]));
+    if (status[15:8] < 32) fail($sformatf("STATUS shows %0d queue entries with the queue full", status[15:8]));
+  endtask
+
+  // WORKLOAD: row hits over all bank groups of both subchannels
+  task automatic test_workload();
+    initialize(0, default_timing());
+    open_rows(0, 100);
+    u_sink.drop_percent = 5;
+    for (int index = 0; index < 1800; index++) begin
+      send(OP_RD, index % 2, (index / 2) % 8, 0, 100 + (index / 2) % 8, (index / 16) % 127);
+    end
+    measure(300, "rowhit_lines_per_kcycle", 1000, 1);
+    wait_idle(20000);
+  endtask
+
+  // STREAMS: writes over all groups, group alternation and one bank back to back
+  task automatic test_streams();
+    initialize(0, default_timing());
+    open_rows(0, 200);
+    for (int index = 0; index < 1600; index++) begin
+      send(OP_WR, index % 2, (index / 2) % 8, 0, 200 + (index / 2) % 8, (index / 16) % 127);
+    end
+    measure(200, "rowhit_write_lines_per_kcycle", 1000, 1);
+    wait_idle(6000);
+    for (int index = 0; index < 64; index++) send(OP_RD, index % 2, (index / 2) % 8, 0, 200 + (index / 2) % 8, (index * 7) % 100);
+
+    // two bank groups alternating, and ACTs to alternating groups
+    for (int index = 0; index < 200; index++) send(OP_RD, index % 2, 2 + (index / 2) % 2, 0, 202 + (index / 2) % 2, index % 127);
+    for (int index = 0; index < 64; index++) send(OP_RD, index % 2, (index / 2) % 8, 1, 400 + index, 5);
+    wait_idle(6000);
+
+    // one bank, back to back, hits and misses
+    for (int index = 0; index < 60; index++) send($urandom_range(1), 0, 3, 2, 500 + $urandom_range(2), $urandom_range(3));
+    for (int index = 0; index < 60; index++) send($urandom_range(1), 1, 5, 1, 500 + $urandom_range(2), $urandom_range(3));
+    wait_idle(6000);
+  endtask
+
+  // ONE GROUP: row-hit streams held to one bank group of A and of B
+  task automatic test_onegroup();
+    initialize(0, default_timing());
+    for (int bank = 0; bank < 4; bank++) begin
+      send(OP_RD, 0, 0, bank, 300 + bank, 127);
+      send(OP_RD, 1, 0, bank, 300 + bank, 127);
+    end
+    wait_idle(4000);
+    for (int index = 0; index < 520; index++) send(OP_RD, index % 2, 0, (index / 2) % 4, 300 + (index / 2) % 4, (index / 8) % 127);
+    measure(80, "onegroup_read_lines_per_kcycle", 331, 1);
+    wait_idle(6000);
+    for (int index = 0; index < 300; index++) send(OP_WR, index % 2, 0, (index / 2) % 4, 300 + (index / 2) % 4, (index / 8) % 127);
+    measure(40, "onegroup_write_lines_per_kcycle", 198, 1);
+    wait_idle(6000);
+    for (int index = 0; index < 40; index++) send(OP_RD, index % 2, 0, (index / 2) % 4, 300 + (index / 2) % 4, (index / 8) % 127);
+    wait_idle(6000);
+  endtask
+
+  // PERSISTENT: read-ready to SEND, credits, read IDs and injection
+  task automatic test_persistent();
+    int worst;
+    int earlier;
+    logic [31:0] status;
+    credits = 3;
+    initialize(0, default_timing());
+    u_persistent_a.latency_limit = 5;
+    u_persistent_b.latency_limit = 5;
+    for (int index = 0; index < 12; index++) begin
+      send(OP_XREAD, index % 2, index % 8, index % 4, 1000 + index, index);
+      wait_idle(2000);
+    end
+    for (int index = 0; index < 6; index++) begin
+      send(OP_XREAD, 0, index, 1, 1100 + index, index);
+      send(OP_XREAD, 1, index, 2, 1100 + index, index);
+      wait_idle(2000);
+    end
+    worst = (u_persistent_a.worst_latency > u_persistent_b.worst_latency) ? u_persistent_a.worst_latency : u_persistent_b.worst_latency;
+    $display("FIGURE ready_to_send_cycles %0d", worst);
+    if (worst > 5) fail($sformatf("read-ready to SEND took %0d cycles, limit 5", worst));
+    u_persistent_a.latency_limit = 1000000;
+    u_persistent_b.latency_limit = 1000000;
+
+    // three credits against many XWRITEs, with reads of the same lines
+    for (int index = 0; index < 60; index++) begin
+      send(OP_XWRITE, index % 2, index % 3, 0, 1200, index % 5);
+      send(OP_XREAD, index % 2, index % 3, 0, 1200, (index + 2) % 5);
+    end
+    wait_idle(20000);
+
+    // more reads than read IDs
+    u_persistent_a.ready_delay_min = 5;
+    u_persistent_a.ready_delay_max = 15;
+    for (int index = 0; index < 100; index++) send(OP_XREAD, index % 2, index % 8, index % 4, 1300 + index % 9, index % 128);
+    wait_idle(20000);
+
+    // injection only while the channel is disabled
+    write_register(REG_CTRL, CTRL_DFI_RESET_RELEASE);
+    read_register(REG_STATUS, status);
+    if (status[1:0] !== 2'b10 || status[21:16] != 0) fail($sformatf("STATUS %h with the channel disabled and idle, quiet expected", status));
+    earlier = u_checker_a.kind_count[DFI_PREAB];
+    write_register(REG_INJECT, 32'h4000_000B);
+    wait_ctl(30);
+    if (u_checker_a.kind_count[DFI_PREAB] != earlier + 1) fail("injected PREab did not reach subchannel A");
+    earlier = u_checker_a.kind_count[DFI_ACT];
+    write_register(REG_INJECT, 32'h5000_07D4);
+    wait_ctl(40);
+    write_register(REG_INJECT, 32'h4000_07DB);
+    wait_ctl(30);
+    if (u_checker_a.kind_count[DFI_ACT] != earlier + 1) fail("injected two-UI ACT did not reach subchannel A");
+    earlier = u_checker_b.kind_count[DFI_REFAB];
+    write_register(REG_INJECT, 32'h6000_0013);
+    wait_ctl(300);
+    if (u_checker_b.kind_count[DFI_REFAB] != earlier + 1) fail("injected REFab did not reach subchannel B");
+    write_register(REG_CTRL, CTRL_DFI_RESET_RELEASE | CTRL_ENABLE);
+    earlier = u_checker_a.kind_count[DFI_PREAB];
+    write_register(REG_INJECT, 32'h4000_000B);
+    wait_ctl(30);
+    if (u_checker_a.kind_count[DFI_PREAB] != earlier) fail("INJECT with the channel enabled was not dropped");
+    for (int index = 0; index < 20; index++) send(OP_XREAD, index % 2, 1, 1, 1200, index % 5);
+    wait_idle(20000);
+  endtask
+
+  // MIXED: RDIMM reads among XREAD and SEND on one subchannel, held completions, refresh
+  task automatic test_mixed();
+    timing_t value;
+    value = default_timing();
+    value.t_refi = 900;
+    initialize(1, value);
+    u_persistent_a.ready_delay_min = 0;
+    u_persistent_a.ready_delay_max = 12;
+    open_rows(0, 600);
+    for (int index = 0; index < 400; index++) begin
+      case ($urandom_range(5))
+        0, 1, 2: send(OP_RD, 0, index % 8, 0, 600 + index % 8, index % 127);
+        3, 4: send(OP_XREAD, 0, index % 8, 0, 600 + index % 8, index % 127);
+        default: send(OP_XWRITE, 0, index % 8, 0, 600 + index % 8, (index + 3) % 127);
+      endcase
+    end
+    wait_idle(20000);
+    $display("BENCH %0t: PHY collisions A %0d B %0d", $realtime, u_phy_a.collisions, u_phy_b.collisions);
+
+    // completions held while many writes go in
+    u_sink.hold_completions = 1;
+    for (int index = 0; index < 200; index++) send(OP_WR, index % 2, index % 8, 0, 600 + index % 8, index % 127);
+    wait_ctl(1500);
+    u_sink.hold_completions = 0;
+    wait_idle(20000);
+
+    u_sink.drop_percent = 10;
+    u_source.idle_percent = 10;
+    random_traffic(500, 4, 2, 4, 650);
+    wait_idle(30000);
+    if (u_checker_a.refreshes == 0 || u_checker_b.refreshes == 0) fail("refresh enabled but no REFab seen");
+  endtask
+
+  // ORDERING: same-line reads and writes
+  task automatic test_ordering();
+    initialize(0, default_timing());
+    for (int line = 0; line < 8; line++) begin
+      send(OP_WR, line % 2, line, 1, 30, line);
+      send(OP_RD, line % 2, line, 1, 30, line);
+      send(OP_WR, line % 2, line, 1, 30, line);
+      send(OP_RD, line % 2, line, 1, 30, line);
+      send(OP_RD, line % 2, line, 1, 30, line);
+      send(OP_RD, line % 2, line, 2, 31, line);
+      send(OP_WR, line % 2, line, 2, 31, line);
+      send(OP_RD, line % 2, line, 2, 31, line);
+      send(OP_XWRITE, line % 2, line, 0, 32, line);
+      send(OP_XREAD, line % 2, line, 0, 32, line);
+      send(OP_XREAD, line % 2, line, 0, 33, line);
+      send(OP_XWRITE, line % 2, line, 0, 33, line);
+      send(OP_XREAD, line % 2, line, 0, 33, line);
+    end
+    wait_idle(20000);
+    u_sink.drop_percent = 10;
+    u_source.idle_percent = 20;
+    random_traffic(600, 2, 3, 3, 40);
+    wait_idle(30000);
+  endtask
+
+  // AGING: a write and a SEND beside a row-hit stream, and a hot row
+  task automatic test_aging();
+    timing_t value;
+    logic [15:0] tag;
+    realtime accepted;
+    int bound;
+    int waited;
+    value = default_timing();
+    value.age_limit = 64;
+    initialize(0, value);
+    open_rows(0, 700);
+
+    for (int index = 0; index < 900; index++) send(OP_RD, 0, 1 + index % 7, 0, 701 + index % 7, index % 127);
+    wait_ctl(200);
+    watch_for(0, DFI_WR, 0, 1, -1);
+    issue(OP_WR, 0, 0, 1, 720, 3, tag);
+    wait_accepted(tag, accepted);
+    bound = 144 + value.age_limit + value.t_rp + value.t_ras + value.t_rcd + value.t_rtw + 2 * value.read_latency + 40;
+    wait_watch(3000, "write beside the read stream");
+    $display("BENCH aged write issued %0d cycles after acceptance (bound %0d)", int'((watch_time - accepted) / ctl_period), bound);
+    if ((watch_time - accepted) / ctl_period > bound) fail("write beside a row-hit stream waited past the age limit");
+    wait_idle(20000);
+
+    for (int index = 0; index < 900; index++) send(OP_RD, 0, 1 + index % 7, 0, 701 + index % 7, index % 127);
+    wait_ctl(200);
+    u_persistent_a.latency_limit = value.age_limit + 2 * value.read_latency + value.send_latency + 40;
+    send(OP_XREAD, 0, 0, 0, 730, 1);
+    wait_idle(20000);
+    $display("BENCH SEND beside the read stream: worst read-ready to SEND %0d cycles", u_persistent_a.worst_latency);
+    u_persistent_a.latency_limit = 1000000;
+
+    for (int index = 0; index < 400; index++) begin
+      send(OP_RD, 0, 2, 0, 702, index % 127);
+      if (index == 60) begin
+        watch_for(0, DFI_ACT, 2, 0, 703);
+        issue(OP_RD, 0, 2, 0, 703, 9, tag);
+      end
+    end
+    wait_accepted(tag, accepted);
+    bound = 72 * 5 + value.age_limit + value.t_rtp + value.t_rp + value.t_rcd + 40;
+    wait_watch(5000, "aged read to another row of a hot bank");
+    $display("BENCH aged row opened %0d cycles after acceptance (bound %0d)", int'((watch_time - accepted) / ctl_period), bound);
+    if ((watch_time - accepted) / ctl_period > bound) fail("hot row held off an aged entry past the age limit");
+    wait_idle(30000);
+  endtask
+
+  // CHANNEL RESET: owed lines, full queue, stopped clock
+  task automatic test_channel_reset();
+    logic [15:0] tag;
+    realtime accepted;
+    int earlier;
+    int first;
+    initialize(0, default_timing());
+    u_source.lines_after_commands = 1;
+
+    // write accepted, its line not yet sent
+    u_source.hold_lines = 1;
+    issue(OP_WR, 0, 1, 1, 50, 7, tag);
+    wait_accepted(tag, accepted);
+    wait_ctl(30);
+    earlier = u_scoreboard.reset_completions;
+    channel_reset_pulse(0.2, 6);
+    wait_reset_completion(earlier);
+    u_source.hold_lines = 0;
+    start_channel(0);
+    send(OP_WR, 0, 1, 1, 50, 7);
+    send(OP_RD, 0, 1, 1, 50, 7);
+    wait_idle(10000);
+
+    // mid-traffic with the queue full
+    fill_queue();
+    first = u_source.first_cycle_accepts;
+    earlier = u_scoreboard.reset_completions;
+    channel_reset_pulse(0.5, 8);
+    u_persistent_a.hold_ready = 0;
+    u_persistent_b.hold_ready = 0;
+    wait_reset_completion(earlier);
+    start_channel(0);
+    wait_idle(30000);
+    if (u_source.first_cycle_accepts == first) fail("no command was accepted in the first cycle after the channel reset");
+
+    // stopped ck_ctl
+    random_traffic(200, 8, 2, 8, 70);
+    wait_ctl(150);
+    earlier = u_scoreboard.reset_completions;
+    @(negedge ck_ctl);
+    ctl_running = 0;
+    #(20.0);
+    rst_ctl_n = 0;
+    refresh_enabled = 0;
+    timing_in_force = u_cfg.staged;
+    #(20.0);
+    ctl_running = 1;
+    wait_ctl(6);
+    #(0.3);
+    rst_ctl_n = 1;
+    wait_reset_completion(earlier);
+    start_channel(0);
+    wait_idle(30000);
+    send(OP_RD, 0, 1, 1, 50, 7);
+    wait_idle(2000);
+  endtask
+
+  // RESET SWEEP: rst_ctl_n in 50 ps steps across one ck_ctl period
+  task automatic test_reset_sweep();
+    int base;
+    int earlier;
+    int steps;
+    initialize(0, default_timing());
+    u_source.lines_after_commands = 1;
+    steps = int'(ctl_period / 0.05) + 1;
+    for (int step = 0; step < steps; step++) begin
+      base = u_source.commands_accepted;
+      for (int index = 0; index < 48; index++) begin
+        send($urandom_range(1), $urandom_range(1), $urandom_range(7), 0, 80 + $urandom_range(1), $urandom_range(15));
+      end
+      while (u_source.commands_accepted < base + 16) wait_mesh(1);
+      earlier = u_scoreboard.reset_completions;
+      channel_reset_pulse(0.05 * step, 5);
+      wait_reset_completion(earlier);
+      start_channel(0);
+      wait_idle(8000);
+    end
+    $display("BENCH reset sweep: %0d steps, %0d channel-reset completions", steps, u_scoreboard.reset_completions);
+  endtask
+
+  // HOST RESET: full queue and 32 read IDs outstanding, tags reused at once
+  task automatic test_host_reset();
+    int first;
+    initialize(0, default_timing());
+    open_rows(0, 90);
+    fill_queue();
+    first = u_source.first_cycle_accepts;
+    @(negedge ck_mesh);
+    rst_mesh_n = 0;
+    wait_mesh(6);
+    @(negedge ck_mesh);
+    rst_mesh_n = 1;
+    next_tag = 0;
+    send(OP_RD, 0, 0, 0, 90, 3);
+    send(OP_WR, 1, 1, 0, 91, 4);
+    send(OP_XREAD, 0, 2, 1, 2001, 1);
+    send(OP_RD, 1, 1, 0, 91, 4);
+    send(OP_XWRITE, 1, 3, 2, 2003, 3);
+    wait_mesh(200);
+    u_persistent_a.hold_ready = 0;
+    u_persistent_b.hold_ready = 0;
+    wait_idle(30000);
+    if (u_source.first_cycle_accepts == first) fail("no command was accepted in the first cycle after the host reset");
+    random_traffic(300, 8, 2, 8, 90);
+    wait_idle(30000);
+  endtask
+
+  // CONFIGURATION: defaults, LOAD under traffic, register-port reset
+  task automatic test_config();
+    timing_t value;
+    logic [31:0] data;
+    for (logic [11:0] address = REG_TIMING0; address <= REG_AGE; address++) begin
+      read_register(address, data);
+      if (data !== register_word(default_timing(), address)) fail($sformatf("register %h reads %h, default %h", address, data, register_word(default_timing(), address)));
+    end
+    read_register(REG_CTRL, data);
+    if (data !== 0) fail($sformatf("CTRL reads %h after reset", data));
+    write_register(12'h0FF, 32'hFFFF_FFFF);
+    read_register(12'h0FF, data);
+    if (data !== 0) fail($sformatf("unused address reads %h", data));
+    initialize(0, default_timing());
+    read_register(REG_CTRL, data);
+    if (data !== (CTRL_ENABLE | CTRL_DFI_RESET_RELEASE)) fail($sformatf("CTRL reads %h after enable", data));
+    open_rows(0, 900);
+
+    value = default_timing();
+    value.read_latency = 17;
+    value.write_latency = 11;
+    value.send_latency = 16;
+    value.read_phase = 1;
+    value.write_phase = 2;
+    value.t_ccd_l = 6;
+    value.t_ccd_l_wr = 11;
+    value.t_rtw = 6;
+    value.t_wtr_s = 20;
+    value.t_wtr_l = 26;
+    value.t_rcd = 16;
+    value.t_rp = 16;
+    value.t_ras = 30;
+
+    // latency and timing change under a read stream
+    for (int index = 0; index < 600; index++) send(OP_RD, index % 2, (index / 2) % 8, 0, 900 + (index / 2) % 8, index % 127);
+    wait_ctl(300);
+    load(value);
+    wait_idle(20000);
+    random_traffic(300, 4, 2, 4, 950);
+    wait_idle(20000);
+    for (int index = 0; index < 600; index++) send(OP_RD, index % 2, (index / 2) % 8, 0, 900 + (index / 2) % 8, index % 127);
+    wait_ctl(300);
+    load(default_timing());
+    wait_idle(20000);
+    load(value);
+
+    // register-port reset in mid-traffic and mid-request
+    random_traffic(400, 4, 2, 4, 960);
+    wait_ctl(200);
+    fork
+      read_register(REG_STATUS, data);
+      begin
+        @(posedge cfg_req);
+        #(cfg_period * 1.5);
+        rst_cfg_n = 0;
+      end
+    join
+    repeat (5) @(negedge ck_cfg);
+    rst_cfg_n = 1;
+    read_register(REG_TIMING0, data);
+    if (data !== register_word(default_timing(), REG_TIMING0)) fail($sformatf("TIMING0 reads %h after rst_cfg_n, default expected", data));
+    read_register(REG_LATENCY, data);
+    if (data !== register_word(default_timing(), REG_LATENCY)) fail($sformatf("LATENCY reads %h after rst_cfg_n, default expected", data));
+    wait_idle(30000);
+    read_register(REG_STATUS, data);
+    if (data[0] !== 1'b1) fail($sformatf("STATUS %h lost channel enable over rst_cfg_n", data));
+    random_traffic(200, 4, 2, 4, 960);
+    wait_idle(20000);
+    load(default_timing());
+    random_traffic(200, 4, 2, 4, 960);
+    wait_idle(20000);
+  endtask
+
+  // RANDOM: every op over a wide set of addresses, refresh on
+  task automatic test_random();
+    timing_t value;
+    value = default_timing();
+    value.t_refi = 700;
+    value.t_rfc = 120;
+    initialize(1, value);
+    u_sink.drop_percent = 10;
+    u_source.idle_percent = 10;
+    random_traffic(1000, 8, 4, 16, 3000);
+    wait_idle(40000);
+  endtask
+
+  task automatic run_test();
+    case (test)
+      "workload": test_workload();
+      "streams": test_streams();
+      "onegroup": test_onegroup();
+      "persistent": test_persistent();
+      "mixed": test_mixed();
+      "ordering": test_ordering();
+      "aging": test_aging();
+      "channel_reset": test_channel_reset();
+      "reset_sweep": test_reset_sweep();
+      "host_reset": test_host_reset();
+      "config": test_config();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+  endtask
+
+  // RUN
+  initial begin
+    timing_t value;
+    test = "workload";
+    seed = 1;
+    failures = 0;
+    next_tag = 0;
+    credits = 16;
+    watchdog_ns = 60000.0;
+    load_pending = 0;
+    refresh_enabled = 0;
+    ring_primed = 0;
+    timing_in_force = default_timing();
+    timing_loading = default_timing();
+    scan_mode = 0;
+    scan_en = 0;
+    scan_in = 0;
+    rst_ctl_n = 0;
+    rst_mesh_n = 0;
+    rst_cfg_n = 0;
+    active = 0;
+    ring_eastbound_in = 0;
+    ring_westbound_in = 0;
+    if ($value$plusargs("test=%s", test)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    if ($value$plusargs("watchdog_ns=%f", watchdog_ns)) begin
+    end
+    void'($urandom(seed));
+    $display("BENCH test %s seed %0d ck_ctl %0.3f ns", test, seed, ctl_period);
+    power_on();
+    run_test();
+    finish_run();
+  end
+
+  // WATCHDOG
+  initial begin
+    #1;
+    #(watchdog_ns);
+    $display("BENCH FAIL watchdog expired at %0t in test %s", $realtime, test);
+    $fatal(1, "watchdog");
+  end
+
+  task automatic finish_run();
+    logic [31:0] status;
+    wait_idle(20000);
+    foreach (shortfalls[index]) fail(shortfalls[index]);
+
+    // Nothing may be left behind once the host has every completion.
+    if (u_persistent_a.announced.size() + u_persistent_b.announced.size() != 0) fail("read-ready pulses never answered by SEND");
+    if (u_persistent_a.reads.size() + u_persistent_b.reads.size() != 0 || ids_outstanding() != 0) fail("persistent reads still held by the DIMMs");
+    read_register(REG_STATUS, status);
+    if (status[15:8] != 0 || status[21:16] != 0) fail($sformatf("STATUS %h shows queue entries or read IDs left after the run", status));
+    u_scoreboard.model.final_check();
+    if (u_scoreboard.channel_resets_owed != 0) fail("a channel reset was never answered by its completion");
+    failures += u_scoreboard.model.errors + u_scoreboard.errors + u_checker_a.violations + u_checker_b.violations;
+    failures += u_cfg.errors + u_persistent_a.errors + u_persistent_b.errors;
+    $display("BENCH summary: %0d commands, %0d completions, %0d reads checked, %0d writes landed, %0d DFI commands, %0d channel-reset completions",
+             u_scoreboard.model.commands_accepted, u_scoreboard.model.completions_taken,
+             u_scoreboard.model.reads_checked, u_scoreboard.model.writes_landed,
+             u_checker_a.commands + u_checker_b.commands, u_scoreboard.reset_completions);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d failures", failures);
+    $finish;
+  endtask
+
+endmodule
