@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before any design work. Each row gives a case
 that the plan failed, its severity, what was changed, and the testbench run or flow run that
-covers it. Rows C1 to C5 were found later by working cases through the revised plan, and were
-reviewed the same way. Testbench runs are named as in the specification's verification section.
+covers it. Rows C1 to C5 were found later by working cases through the revised plan, and row R1
+records a change of the plan made during the RTL work. Both were reviewed the same way. Testbench
+runs are named as in the specification's verification section, and flow runs by their record in
+runs/. Sign-off checks that have not been run yet are marked so.
 
 .. list-table::
    :header-rows: 1
@@ -23,40 +25,42 @@ reviewed the same way. Testbench runs are named as in the specification's verifi
      - Queue column commands (RD, WR, XREAD, XWRITE) issue in even cycles on subchannel A and in
        odd cycles on B. ACT, PRE, REF and SEND are not restricted. Peak throughput is kept
        because a subchannel needs a column slot only every second cycle.
-     - ``workload`` and ``write_stream`` (both streams start in one cycle, one read per macro
-       per cycle asserted, DDR5 checker, write scoreboard)
+     - ``workload`` and ``streams`` (row-hit read and write streams on both subchannels at once,
+       column-slot parity rule of the DDR5 checker, every line scoreboarded)
    * - O2
      - With host_rdata_ready registered, the output register learns of a transfer one cycle late
        and either drops a line or presents one only every second ck_mesh cycle.
      - High
      - The host's two ready inputs drive the output registers' load enables in the cycle they
        arrive. Our own ready outputs stay registered, with a skid buffer behind each input.
-     - ``host_stall`` (ready dropped for random single cycles, every line and completion
-       scoreboarded), and ``workload``
+     - ``workload`` (host ready dropped in 5% of cycles during the throughput window, every line
+       and completion scoreboarded); ``mixed``, ``ordering`` and ``random`` (10% drops)
    * - O3
      - A column pick to BG0 clears only bank 0's flags, so an RD to BG1 issues in the next cycle,
        four DRAM clocks after the first. ACTs in consecutive cycles break t_rrd_s the same way.
      - High
      - A column pick clears the ready bits of every column command of its subchannel, and an
        ACT those of every ACT of its subchannel, in the same cycle.
-     - ``pick_loop`` (row hits alternating two bank groups, ACTs to alternating groups, DDR5
-       checker); loop path of the placed run includes the clear
+     - ``streams`` (row hits alternating two bank groups, ACTs to alternating groups, DDR5
+       checker); the placed loop path of runs/place_q32.rst includes the clear
    * - O4
      - RDIMM read data holds subchannel A in cycles 20 and 21 and a SEND takes 22 and 23, so the
        persistent DIMM's preamble overlaps the RDIMM's postamble.
      - Medium
      - Each data-bus slot records its DIMM and direction, and one idle cycle is left wherever
        either changes.
-     - ``bus_share`` (RD mixed with XREAD and SEND on one subchannel, DIMM models drive X on
-       overlap, checker rule for the gap)
+     - ``mixed`` (RD mixed with XREAD, XWRITE and SEND on one subchannel, PHY model returns X
+       on overlap, checker rule for the gap)
    * - O5
-     - The throughput stream was not defined. One bank group gives about 400 lines per kcycle
-       for reads and 222 for writes, and a window with a refresh falls short.
+     - The throughput stream was not defined. A stream held to one bank group is limited by
+       t_ccd_l and t_ccd_l_wr, and a window with a refresh falls short.
      - Medium
      - The read stream rotates over all eight bank groups of each subchannel, with no refresh
        due in the window. Writes rotate over at least five. One-group figures are stated as
-       expected results.
-     - ``workload`` (read figure, goal 1,000), ``write_stream``, ``one_group``
+       expected results, 333 lines per kcycle for reads and 200 for writes, because the
+       column-slot parity rounds t_ccd_l (5) and t_ccd_l_wr (9) up to 6 and 10 cycles.
+     - ``workload`` (read figure, goal 1,000), ``streams`` (write figure, goal 1,000),
+       ``onegroup``
    * - L1
      - rst_mesh_n alone with 30 writes queued and 16 read IDs outstanding clears both buffer
        halves. New host lines overwrite slots that queued writes still name, and stale read
@@ -65,8 +69,8 @@ reviewed the same way. Testbench runs are named as in the specification's verifi
      - A host reset drops unissued entries, finishes issued data phases, orphans outstanding
        read IDs and discards returned lines until the DFI pipeline is empty. Only then do the
        crossings clear and the host ports reopen.
-     - ``resets`` (rst_mesh_n alone with the queue full and 32 IDs outstanding, tags reused in
-       the first cycle after release)
+     - ``host_reset`` (rst_mesh_n alone with the queue full and 32 IDs outstanding, tags reused
+       at once, a command accepted in the first cycle after release)
    * - L2
      - After rst_ctl_n in mid-traffic the bank state comes back closed and idle, so an ACT can
        fall inside t_rfc, read IDs are reused while the DIMM holds them and credits return to
@@ -75,8 +79,8 @@ reviewed the same way. Testbench runs are named as in the specification's verifi
      - rst_ctl_n is a channel reset. dfi_reset_n stays low and nothing issues until software
        has initialized the DIMMs by command injection, loaded the credits and set channel
        enable.
-     - ``resets`` (rst_ctl_n alone, DDR5 checker and persistent-DIMM model, access in the first
-       cycle after release)
+     - ``channel_reset`` (rst_ctl_n alone with the queue full and 32 IDs outstanding, DDR5
+       checker and persistent-DIMM model, a command accepted in the first cycle after release)
    * - L3
      - rst_ctl_n falls just before a ck_ctl edge and host_cmd_ready falls only after the ck_mesh
        synchronizer, so up to three commands enter logic in reset. With ck_ctl stopped, one half
@@ -85,8 +89,8 @@ reviewed the same way. Testbench runs are named as in the specification's verifi
      - Reset entry is ordered: the far side closes its ports and acknowledges first, and both
        halves of a crossing clear together. Synchronizers assert asynchronously, and a minimum
        pulse is stated.
-     - ``reset_sweep`` (rst_ctl_n swept in 50 ps steps across one ck_ctl period), ``resets``
-       (ck_ctl stopped while its reset is pulsed)
+     - ``reset_sweep`` (rst_ctl_n swept in 50 ps steps across one ck_ctl period),
+       ``channel_reset`` (ck_ctl stopped while its reset is pulsed)
    * - L4
      - Write latency drops from 12 to 10 between two writes, both data phases land together and
        the one line register per subchannel sends the wrong line. rst_cfg_n alone does the same
@@ -94,14 +98,15 @@ reviewed the same way. Testbench runs are named as in the specification's verifi
      - High
      - ck_ctl keeps a working copy, loaded only while the channel is quiet, kept through
        rst_cfg_n and reloaded after rst_ctl_n.
-     - ``config_change`` (latency and timing changes and rst_cfg_n during a mixed stream)
+     - ``config`` (LOAD of latency and timing changes under a read stream, rst_cfg_n in
+       mid-request and mid-traffic)
    * - L5
      - Reads to row R of a bank arrive every five cycles and each restarts t_rtp, so an aged
        read to row R' of that bank never sees its precharge allowed.
      - Medium
      - An entry past the age limit blocks column commands and ACTs of younger entries to its
        bank, so its wait is bounded by the age limit plus t_rtp or t_wr, t_rp and t_rcd.
-     - ``hot_row`` (bound asserted)
+     - ``aging`` (hot row against an aged read to another row of its bank, bound asserted)
    * - B1
      - Launch insertion of 1.05 x 350 ps taken from the 455 ps output budget puts host_rdata at
        -76 ps and the ring's long output leg at -140 ps.
@@ -109,15 +114,18 @@ reviewed the same way. Testbench runs are named as in the specification's verifi
      - Port budgets count from the mean clock arrival at the registers, so insertion is not
        taken from them. The ring register still moves to its exit edge, because the long leg on
        the input side gives the 0 ns minimum input delay its hold margin.
-     - Sign-off timing of the host and ring ports at SS and FF on the first routed database
+     - Sign-off timing of the host and ring ports at SS and FF. Not run yet, because the flow
+       has not reached a routed database
    * - B2
      - Twenty-eight gate levels in the pick loop take 1,176 ps even in SLVT, against about
        1,000 ps left after uncertainty, clock-to-Q, setup and OCV.
      - High
-     - Registered per-entry ready bits and a registered same-bank matrix bring the loop to
-       about 20 levels. Target at most 22 levels and 1,000 ps of cells and wire at SS.
-     - Loop path from trial synthesis and the placed run at SS with OCV; ``pick_loop``
-       (back-to-back commands to one bank under the DDR5 checker)
+     - Registered per-entry ready bits and a registered same-bank matrix shorten the loop.
+       Target at most 22 levels and 1,000 ps of cells and wire at SS.
+     - Loop path of trial synthesis (runs/synth_q48.rst, 18 cells and 999 ps at 32 entries) and
+       of the placed run (runs/place_q32.rst, 21 cells and 1,021 ps, 21 ps over the budget, fix
+       not yet in the RTL); ``streams`` (back-to-back commands to one bank under the DDR5
+       checker)
    * - B3
      - Three to four hold buffers per port input plus one per macro input exceed the
        750 um2 budget.
@@ -125,7 +133,9 @@ reviewed the same way. Testbench runs are named as in the specification's verifi
      - The port part does not hold, because input delays count from the mean clock arrival. The
        macro part does, so one buffer per macro input (about 1,680) is budgeted, and the
        per-cause report gets a row for port paths.
-     - Hold repair at SS, TT and FF with the per-cause hold report on the routed database
+     - Hold repair at SS, TT and FF and the per-cause report of
+       ``scripts/check_hold_buffers.tcl``. Not run yet, because the flow has not reached hold
+       repair
    * - B4
      - The one payload read port serves two picks in one cycle (O1 found from the macro pins).
      - High
@@ -135,32 +145,35 @@ reviewed the same way. Testbench runs are named as in the specification's verifi
      - With the macro rows centred, the south band has about 6,000 um2 for about 7,750 flops and
        their logic (2,825 um2 of flops alone).
      - Medium
-     - The macro rows sit north of centre, with bands of about 16 um north and 48 um south,
-       set from the trial netlist's cell area per band.
-     - CI floorplan check (cell area per band after global placement); global-route overflow of
-       the placed run
+     - The macro rows sit north of centre, and the band heights are set from the synthesized
+       netlist's register area per band (5.7 um north and 76.4 um south at 32 entries,
+       runs/place_q32.rst).
+     - Band cell density in ``scripts/check_floorplan.tcl`` (CI, not yet recorded for 32
+       entries); global-route overflow of runs/place_q32.rst (0.6% of the die above 100%, worst
+       109% in the south band)
    * - C1
      - An XWRITE waits for a credit while a younger XREAD to the same line has its ID, so the
        read issues first and returns the old line. RD after WR to one row can pass the same way.
      - High
      - A column command is not ready while an older entry to the same subchannel, bank group,
        bank and row is queued and either of the two is a write.
-     - ``ordering``; counterexample of the protocol message model
+     - ``ordering``, ``persistent`` (XWRITEs held for credits with XREADs to the same lines);
+       counterexample of the protocol message model
    * - C2
      - After rst_ctl_n alone, write lines still owed for dropped commands arrive after the port
        reopens and pair with the next write commands.
      - High
      - Owed lines are taken from host_wdata and discarded, and one completion with status 1 and
        tag 0xFFFF is presented before the command port reopens.
-     - ``resets`` (rst_ctl_n with write lines owed, write in the first cycle after release)
+     - ``channel_reset`` (write accepted with its line held back across the reset, then a write
+       and a read of the same line)
    * - C3
      - The age limit blocks only the aged entry's bank, so a row-hit stream to other banks keeps
        the data bus busy and an aged write, or a waiting SEND, starves.
      - Medium
      - An aged issuable entry, or a waiting SEND, blocks younger column commands of its
        subchannel and younger precharges of its bank until it issues.
-     - ``hot_row`` (aged write beside a row-hit read stream), ``bus_share`` (SEND beside a
-       row-hit stream)
+     - ``aging`` (write and SEND beside a row-hit read stream, wait bounds asserted)
    * - C4
      - The synchronizer's output asserts asynchronously, so it reached synchronous-reset logic at
        any point in the cycle, and flops of one domain could go metastable or enter reset in
@@ -168,10 +181,23 @@ reviewed the same way. Testbench runs are named as in the specification's verifi
      - High
      - Two more ordinary flops follow each reset synchronizer, so the reset that the logic sees
        is synchronous on both edges.
-     - ``reset_sweep``; clock-domain crossing check of sign-off
+     - ``reset_sweep``; clock-domain crossing check of sign-off, not run yet
    * - C5
      - Write completions had no reserved space. With host_cpl_ready low and writes draining,
        a finished write has nowhere to put its completion.
      - Medium
      - WR and XWRITE issue only with a completion FIFO entry reserved for them.
-     - ``host_stall`` (completions held back during a write stream, no completion lost)
+     - ``mixed`` (host_cpl_ready held low for 1,500 cycles while 200 writes go in, no
+       completion lost)
+   * - R1
+     - The plan reloads the picked bank's counters in the pick cycle, which puts the counter logic
+       in the loop. The first synthesis of the full RTL ran about 43 cells from the read-buffer
+       pointer synchronizer through the pick into the precharge counters, -201 ps at ideal clocks
+       (runs/synth_q48.rst).
+     - High
+     - The counters reload from the issue register one cycle after the pick. The pick clears in
+       the same cycle the ready bits of every entry to its bank, the column commands or ACTs and
+       PREs of its subchannel, and the writes or XREADs when the last completion entry or read ID
+       may have gone. A second clear from the issue register covers the following cycle.
+     - ``streams`` (back-to-back hits and misses to one bank under the DDR5 checker); placed
+       pick-loop path of runs/place_q32.rst

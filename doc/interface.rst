@@ -239,7 +239,8 @@ subchannel [29], chip select [31:30] (bit 30 the RDIMM, bit 31 the persistent DI
 The command goes out in phases 0 and 1 of one cycle. Timing between injected commands is the
 software's duty.
 
-A register write or a STATUS read that needs ck_ctl waits while the channel is in reset.
+A register write that needs ck_ctl, and a read of CTRL or STATUS, waits while the channel is in
+reset.
 
 DFI port (ck_ctl, south edge)
 -----------------------------

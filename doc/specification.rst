@@ -5,9 +5,9 @@ Thirsk-MCS is the channel scheduler and line buffers of one DDR5-6800 channel of
 controller. The channel has two 40-bit subchannels (A and B), each carrying a single-rank RDIMM
 and a persistent DIMM that uses NVDIMM-P transactions on the same bus. The block takes host
 commands and write lines on ck_mesh, schedules DRAM and NVDIMM-P commands on ck_ctl and drives the
-PHY over DFI 5.0 at 1:4. It is one flat level, ``thirsk_mcs``, on ASAP7 at 850 MHz, with about
-50,000 cells and 21 SRAM macros. The ports, registers and ordering rules are given in the
-interface document, and this document does not repeat them.
+PHY over DFI 5.0 at 1:4. It is one flat level, ``thirsk_mcs``, on ASAP7 at 850 MHz, with 21 SRAM
+macros. The ports, registers and ordering rules are given in the interface document, and this
+document does not repeat them.
 
 A line is 640 bits (64 data bytes and 16 check bytes). One BL16 burst on a 40-bit subchannel
 moves one line in eight DRAM clocks, which is two ck_ctl cycles, so each subchannel carries half
@@ -25,17 +25,21 @@ Unit                         Module               Clock                  Content
 Host port                    mcs_host             ck_mesh                port registers and skid buffers, command FIFO write
                                                                          side, completion FIFO read side, write-buffer write
                                                                          side, read-buffer read side, owed-line counter
-Transaction queue            mcs_queue            ck_ctl                 48 entries (range 32 to 64), searched fields in
-                                                                         flops (subchannel, bank group, bank, row, op, age,
-                                                                         ready, row hit), payload in one 64x64 macro
+Transaction queue            mcs_queue            ck_ctl                 32 entries (QUEUE_ENTRIES, allowed 32 to 64), input
+                                                                         register, searched fields in flops (subchannel,
+                                                                         bank group, bank, row, op, age, row hit), payload
+                                                                         in one 64x64 macro
 Bank state                   mcs_bank_state       ck_ctl                 64 banks (2 x 8 groups x 4), open row, timing
                                                                          counters, group and subchannel windows, refresh
 Picker                       mcs_picker           ck_ctl                 one command per subchannel per cycle, row hits
-                                                                         first, then oldest, age limit
+                                                                         first, then oldest, age limit, ready bits, pair
+                                                                         matrices (age order, same bank), order counts
 Persistent-DIMM tracker      mcs_pm_tracker       ck_ctl                 32 read IDs, read-ready counters, SEND, write
-                                                                         credits, data-bus slot map
-Write buffer                 mcs_write_buffer     ck_mesh in, ck_ctl out 10 two-clock 128x64 macros, 128 lines
-Read-return buffer           mcs_read_buffer      ck_ctl in, ck_mesh out 10 two-clock 128x64 macros, 128 lines, tag FIFO
+                                                                         credits, completion reservations, data-bus slot map
+Write buffer                 mcs_write_buffer     ck_mesh in, ck_ctl out 10 two-clock 128x64 macros, 128 lines, retire
+                                                                         pointer
+Read-return buffer           mcs_read_buffer      ck_ctl in, ck_mesh out 10 two-clock 128x64 macros, 128 lines and their
+                                                                         tags
 DFI stage                    mcs_dfi              ck_ctl                 command phases, write-data serialisation, read
                                                                          assembly, boundary registers
 Ring                         mcs_ring             ck_mesh                one register stage each way, 288 bits each
@@ -47,24 +51,51 @@ Clocks and resets            mcs_clock_reset      all                    scan cl
 
 Every hand-instantiated cell is behind a wrapper: ``mcs_sram_64x64``, ``mcs_sram_128x64`` (two
 clocks), ``mcs_clock_gate`` (ICGx1), ``mcs_clock_mux``, ``mcs_sync`` (two-flop synchronizer),
-``mcs_reset_sync`` and ``mcs_async_fifo`` (flop storage, Gray pointers).
+``mcs_reset_sync`` and ``mcs_async_fifo`` (flop storage, Gray pointers). The library has no
+two-input clock mux cell, so ``mcs_clock_mux`` is an AO22x2 with an inverter on the select.
+scan_mode is static in both modes, so the select never changes under a running clock.
+
+Size
+~~~~
+
+The requirement plans 48 queue entries and estimates about 50,000 cells. We set QUEUE_ENTRIES to
+32, the low end of the allowed range, from trial synthesis:
+
+============== ================ ==================================
+Queue entries  Block cells      Run
+============== ================ ==================================
+48             94,419           runs/synth_q48.rst
+32             73,552           runs/place_q32.rst
+============== ================ ==================================
+
+The block stays above the estimate at 32 entries. The excess is registers that the plan counts in
+full and that do not scale with the queue: the two 640-bit line registers and two holding
+registers, the read tags beside the read-return lines, the 32-entry completion FIFO and the
+data-bus slot maps. Nothing is cut to reach the estimate.
 
 Pipeline
 --------
 
-A command crosses from ck_mesh to ck_ctl through an 8-entry asynchronous FIFO and enters the
-queue, at most one per ck_ctl cycle. Its searched fields go to flops and its payload (column, tag,
-write-buffer slot) to the payload macro. Write lines are written whole into the next write-buffer
-slot, and the slot number travels with the command.
+A command crosses from ck_mesh to ck_ctl through an 8-entry asynchronous FIFO. The queue takes it
+into an input register, at most one per ck_ctl cycle, and allocates an entry from there, so the
+compares against every entry start at a flop. A command therefore reaches the picker one cycle
+after it leaves the command FIFO. Its searched fields go to flops and its payload (column, tag,
+write-buffer slot) to the payload macro.
 
-Each cycle the picker chooses at most one command per subchannel and updates that bank's state in
-the same cycle. The cycles of one queue command are:
+Write lines are written whole into the next write-buffer slot, and the slot number travels with
+the command. The host port passes a write command into the command FIFO only after its line has
+been written, at least one ck_mesh cycle earlier. The command FIFO therefore carries the order
+of the lines, and no write pointer crosses to ck_ctl.
+
+Each cycle the picker chooses at most one command per subchannel. The cycles of one queue command
+are:
 
 ===== ===========================================================================================
 Cycle Action
 ===== ===========================================================================================
-t     pick, bank-state reload, same-bank and same-class ready bits cleared, data-bus slots claimed
-t+1   granted entry index addresses the payload macro
+t     pick, ready bits cleared for the next cycle, data-bus slots claimed
+t+1   issue register: bank counters reload, second ready-bit clear, entry index addresses the
+      payload macro
 t+2   payload out, CA words placed in their phases, DFI output registers loaded at the end
 t+3   command at the DFI pins
 ===== ===========================================================================================
@@ -77,24 +108,29 @@ write_phase, and latencies are counted in ck_ctl cycles.
 The payload macro and the write buffer each have one read port, so queue column commands (RD, WR,
 XREAD, XWRITE) issue in even cycles on subchannel A and in odd cycles on subchannel B. A
 subchannel needs a column slot only every second cycle (t_ccd_s is eight DRAM clocks), so the
-peak is kept. ACT, PRE, REF and SEND are not restricted by the parity. In a cycle in which the
-tracker claims a SEND on a subchannel, the picker skips that subchannel's column command (see the
-decisions from the protocol models).
+peak is kept. ACT, PRE, REF and SEND are not restricted by the parity. The same rule rounds
+same-group spacings up to an even count of cycles, which gives the one-group figures of the
+interface document. In a cycle in which the tracker claims a SEND on a subchannel, the picker
+skips that subchannel's column command (see the decisions from the protocol models).
 
 For a write, the line is read from the write buffer so that it sits in the subchannel's 640-bit
 line register one cycle before its first data cycle, and leaves as two 320-bit halves. For a
 read, the two halves are assembled into a line and written to the read-return buffer. Its write
 port takes one line per cycle, the same as the peak, and each subchannel has a one-line holding
 register for a collision between the two subchannels. The host reads the read-return buffer in
-arrival order, and each line leaves with its completion from a tag FIFO kept in step with it.
+arrival order, and each line leaves with its completion from the tag stored beside it.
 
 Every column command claims its resources when it is picked:
 
 * a read (RD or XREAD) issues only with a read-return line reserved;
-* a write (WR or XWRITE) issues only with a completion FIFO entry reserved, so a finished write
-  never waits for the host to take a completion;
+* a write (WR or XWRITE) issues only with an entry of the write completion FIFO reserved, so a
+  finished write never waits for the host to take a completion;
 * an XREAD takes a free read ID and an XWRITE a write credit of its subchannel;
 * RD, WR, XWRITE and SEND claim their two data cycles in the subchannel's slot map.
+
+The write completion FIFO has 32 entries. With 16, a row-hit write stream in simulation was held
+to 640 lines per kcycle, because a reservation is returned only after the completion has crossed
+to ck_mesh, been taken and its count has crossed back.
 
 Each slot records the driving DIMM and the direction. One idle cycle is left wherever either
 changes, so two drivers never share the bus.
@@ -107,8 +143,8 @@ rate.
 The one-cycle pick loop
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Back-to-back commands to one bank must see the new state, so the pick and the update of that
-bank close in one ck_ctl cycle. The time left for cells and wire at SS is:
+Back-to-back commands to one bank must see the new state in the next cycle. We close that loop on
+the ready bits and keep the bank counters out of it. The time left for cells and wire at SS is:
 
 ======================================== ==========
 Item                                     ps
@@ -123,46 +159,64 @@ left for cells and wire                  about 1,000
 
 A gate level at SS costs about 42 ps in SLVT, 51 ps in LVT and 66 ps in RVT, so 1,000 ps holds
 at most 23 SLVT levels, 19 LVT levels or 15 RVT levels with no wire at all. The target is at most
-22 levels and 1,000 ps of cells and wire, and the loop is built to about 18:
+22 levels and 1,000 ps of cells and wire. The loop runs from the registered ready bits through
+the pick and the same-bank clear back to the ready bits. By construction at 32 entries (an
+estimate of levels before mapping):
 
-============================================================ ======
-Step                                                         Levels
-============================================================ ======
-qualify (ready bit, parity, age block, tracker flags, SEND)  1
-any row hit among qualified entries (48 inputs)              3
-class select (row hits, else all)                            1
-oldest by the 48 x 48 age matrix                             5
-grant buffering to 48 rows and 64 banks                      2
-bank reload: one-hot bank decode (48 inputs)                 4
-counter load select at the bank-state flops                  2
-============================================================ ======
+=============================================================== ======
+Step                                                            Levels
+=============================================================== ======
+ready bit buffered to the rival terms of 32 entries             2
+rival term: rival ready and the pair's age bit, by own class    2
+any older rival among 32 entries                                3
+win: ready, no older rival, no column command ahead of a miss   1
+win buffered to 32 rows                                         2
+same-bank clear: any winner with a same-bank pair bit           3
+ready D input                                                   1
+=============================================================== ======
 
-The ready-bit clear (same-bank matrix, then the ready D input) takes 5 levels after the grant
-buffering and the subchannel's column and ACT class clear takes 4, so both are shorter than the
-bank reload. Eighteen SLVT levels take about 760 ps, which leaves about 240 ps for wire across
-the queue region. The same path in LVT would take about 920 ps and leave too little, so the loop
-cone is the place for SLVT. It holds roughly 10,000 cells (both subchannels' age and same-bank
-logic), and the 28% cap allows about 14,000 SLVT cells in all, so timing repair must place SLVT
-only where slack needs it. The loop path is reported from trial synthesis and the placed run.
+Trial synthesis of the scheduler mapped the loop to 18 cells and 999 ps (runs/synth_q48.rst).
+The placed run at 32 entries reports 21 cells and 1,021 ps at SS with ideal clocks, within 22
+levels but 21 ps over the budget for cells and wire (runs/place_q32.rst). About 200 ps of it is
+the buffer tree behind one ready bit, which feeds every rival term of the age comparison. The
+fix, a second copy of the ready bits for the rival terms, is not yet in the RTL. The placed path
+is mostly LVT and RVT. The SLVT cap of 28% is about 20,000 of the 73,552 synthesized cells, so
+timing repair may use SLVT in the loop cone where slack needs it.
 
 The loop depends on these rules, each of which keeps work out of the cycle:
 
 * each entry's ready bit is registered and computed from registered bank flags (may activate,
   may read, may write, may precharge), which come from the counters' next state;
-* the winner clears, in the same cycle, the ready bits of every entry to its bank (registered
-  same-bank matrix), a column pick those of all column commands of its subchannel, and an ACT
-  those of all ACTs of its subchannel, which covers t_ccd_s and t_rrd_s;
+* the bank counters reload from the issue register one cycle after the pick, so the counter
+  logic is not in the loop;
+* the pick itself clears, in the same cycle, the ready bits of every entry to the picked bank
+  (registered same-bank matrix), of every column command of its subchannel after a column pick
+  (t_ccd_s), of every ACT or PRE of its subchannel after an ACT or PRE (t_rrd_s), and of the
+  writes or XREADs when the last completion entry or read ID may have gone;
+* a second clear from the issue register covers the following cycle: the picked bank, the column
+  commands of its bank group after a column pick (t_ccd_l) or its ACTs after an ACT (t_rrd_l),
+  the read-write turnaround of its subchannel (t_wtr_s, t_rtw), and the ACTs of its subchannel
+  when t_rrd_s or t_faw is tight;
 * an entry's row-hit bit is updated one cycle after an ACT to its bank, which is safe because
   t_rcd blocks every column command to that bank for more than ten cycles;
 * the tracker's flags (free read ID, credit, return line, completion entry) are registered and
   computed from the tables' next state, like the bank flags.
+
+Back-to-back commands to one bank therefore see the new state in the next cycle, as required,
+although the counters themselves update a cycle later. A column candidate competes only with the
+older column candidates of its subchannel, and an ACT or PRE candidate with the older ones of its
+kind, and it loses to any column candidate. Row hits therefore go first, then the oldest.
 
 Ordering and the age limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A column command is not ready while an older entry to the same subchannel, bank group, bank and
 row is queued and either of the two is a write. This gives the outcomes that the interface
-document states where requests meet on one line, for RDIMM and persistent commands alike.
+document states where requests meet on one line, for RDIMM and persistent commands alike. Each
+entry keeps a count of the older entries that it must follow instead of a matrix. The count is
+loaded in the cycle after allocation and drops by one for every matching column command issued on
+its subchannel, taken from the issue register. A younger conflicting entry can never issue first,
+so the count cannot miss one.
 
 An entry older than age_limit blocks column commands and ACTs of younger entries to its bank.
 Once it is issuable, or while a SEND has waited as long, it also blocks younger column commands
@@ -227,21 +281,24 @@ their domain's register tree, with their skew to the launching registers kept wi
 Crossings
 ~~~~~~~~~
 
-============================ ========= ========= ============================================
+============================ ========= ========= ==================================================
 Crossing                     From      To        Scheme
-============================ ========= ========= ============================================
+============================ ========= ========= ==================================================
 command FIFO                 ck_mesh   ck_ctl    Gray pointers, flop storage, 8 entries
-completion and tag FIFOs     ck_ctl    ck_mesh   Gray pointers, flop storage
-write buffer                 ck_mesh   ck_ctl    Gray write pointer, in-order retire pointer back
-read-return buffer           ck_ctl    ck_mesh   Gray pointers both ways
+write completion FIFO        ck_ctl    ck_mesh   Gray pointers, flop storage, 32 entries
+write buffer                 ck_mesh   ck_ctl    no write pointer, ordered by the command FIFO;
+                                                 Gray retire pointer back
+read-return buffer and tags  ck_ctl    ck_mesh   Gray pointers both ways
 register writes, LOAD        ck_cfg    ck_ctl    request/acknowledge, data held stable
-status reads                 ck_ctl    ck_cfg    request/acknowledge, data held stable
+CTRL and STATUS reads        ck_ctl    ck_cfg    request/acknowledge, data held stable
 reset sequencing             each      each      request/acknowledge through mcs_sync
-============================ ========= ========= ============================================
+============================ ========= ========= ==================================================
 
 Every asynchronous path has a datapath-only maximum delay of one destination period. The reason
 is the same for every crossing: the data or pointer is sampled only after a two-flop synchronizer
-has passed a change, so one destination period bounds the time it may take to settle. Each Gray
+has passed a change, so one destination period bounds the time it may take to settle. A write
+line is in the macro at least one ck_mesh cycle before its command enters the command FIFO, and
+the command then needs the FIFO's synchronizer before ck_ctl can read the line. Each Gray
 pointer bus keeps its skew within 300 ps, so no more than one bit can be seen in transition, and
 the project's own script measures it.
 
@@ -256,6 +313,10 @@ other flop has one. The six asynchronous-assertion flops are the only flops outs
 chains, and in shift scan_mode holds the synchronizer outputs inactive. The reset pulse rule is
 the interface document's (four running cycles of the domain's own clock).
 
+Control state resets. Storage that is always written before it is read has no reset: queue entry
+fields, the pair matrices, open rows, FIFO storage, read-ID tags, and the line and holding
+registers. A valid bit, pointer or count always guards it.
+
 Entry is ordered. A domain's synchronized reset first raises a request to the domains whose ports
 lead into it. They close those ports and acknowledge, and only then is the logic behind them
 reset, so no port accepts a transfer into logic in reset. Both halves of a crossing clear
@@ -264,12 +325,15 @@ together, driven by the side that stays running.
 rst_ctl_n alone (channel reset)
   The host port closes host_cmd_ready and host_wdata_ready and acknowledges. The ck_ctl logic
   resets, including bank state, queue, tracker (read IDs free, ready counts 0, credits 0) and the
-  working copy. The command FIFO, completion and tag FIFOs and read-return buffer clear on both
-  sides. The ck_mesh side then takes and discards every write line still owed to a write command
-  that it had accepted, keeps lines accepted ahead of their commands for the next write commands,
-  and presents one completion with status 1 and tag 0xFFFF. The command port reopens after that
-  completion is taken. dfi_reset_n stays low and channel enable stays 0 until software sets them.
-  The working copy is reloaded from the staged registers before the first issue.
+  working copy. The command FIFO, write completion FIFO and read-return buffer clear on both
+  sides. The ck_mesh side keeps the lines that arrived ahead of their commands for the next
+  write commands, and it takes and discards every line still owed to a write command that it had
+  accepted. The ck_ctl retire pointer of the write buffer reloads from the ck_mesh side's base,
+  the slot that the next write command will take. The host port then presents one completion with status 1
+  and tag 0xFFFF, and the command port reopens after that completion is taken. dfi_reset_n stays
+  low and channel enable stays 0 until software sets them. The working copy reloads from the
+  staged registers before the first issue, without a write to LOAD. Register writes and reads
+  of CTRL and STATUS go through ck_ctl, so they wait until the channel reset has ended.
 
 rst_mesh_n alone (host reset)
   The host ports close at once. The ck_ctl side drops queue entries not yet issued, finishes
@@ -305,95 +369,121 @@ burst in flight. CREDITS is taken only while quiet, and INJECT only while channe
 Scan
 ----
 
-The design has full scan, with 32 chains of about equal length (about 330 flops each), mixed
-across domains and stitched by location after the first global placement. In shift every domain
-runs on scan_clk through its own tree, so a DLLx1 lockup latch is placed wherever a chain passes
-from one tree to another. A chain visits the domains in a fixed order to keep the latches few.
-No chain ends on a synchronizer's first stage. Clock gates (``mcs_clock_gate``, ICGx1 with SE on
-scan_en) sit on the queue entry fields, the buffer control clusters and the tracker, so every
-gated flop shifts.
+The design has full scan, with 32 chains of equal length, mixed across domains and stitched by
+location after the first global placement. In shift every domain runs on scan_clk through its own
+tree, so a DLLx1 lockup latch is placed wherever a chain passes from one tree to another. Within
+a chain the flops of one domain follow each other to keep the latches few. No chain ends on a
+synchronizer's first stage. Clock gates (``mcs_clock_gate``, ICGx1 with SE on scan_en) sit on the
+queue entry fields, the pair matrices, the buffer control clusters and the tracker, so every
+gated flop shifts. The chains as built are described in the floorplan notes.
 
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle with its long edges north and south, at 52% utilization:
+The line flow runs north to south through two rows of buffer macros, the ring crosses east to
+west over them, and the scheduler fills the band south of the rows. The floorplan script sizes
+everything from the synthesized netlist, so the sizes below are those of the 32-entry netlist
+(runs/place_q32.rst) and move with it. The floorplan notes describe how the script derives them.
+
+Outline
+~~~~~~~
+
+The outline is a 3:2 rectangle with its long edges north and south. The core is sized so that
+the standard cells and the 21 macros fill 52% of it, and four rows of margin between core and
+die keep the edge pins clear of the supply straps.
 
 ============================================ ==================
-Item                                         Value
+Item                                         32-entry netlist
 ============================================ ==================
-standard cells (trial estimate)              about 7,500 um2
+standard cells, before scan                  11,631 um2
 20 x 128x64 macros (8.36 x 33.6)             5,619 um2
 1 x 64x64 macro (8.36 x 28.0)                234 um2
-total placed area                            about 13,350 um2
-outline at 52%                               about 25,700 um2
-outline, 3:2                                 about 196 x 131 um
+core at 52%                                  225.1 x 149.3 um
+die                                          227.2 x 151.5 um
 ============================================ ==================
 
-The macros form two rows across the die, the write buffer above the read-return buffer, each
-five pin-facing pairs (MY and R0) with a shared pin channel of about 15 um. A pair is
-2 x 8.36 + 15 = 31.7 um wide, so the five pairs take 159 um and leave about 18 um at each side
-edge for the ring registers and the side pins. The channels of both rows line up into five
-north-south corridors, through which the line flow runs, and over the macros on M5 and M7.
+The plan expected about 7,500 um2 of cells and a die of about 196 x 131 um. The netlist has about
+1.55 times that cell area, so each edge is about 1.16 times longer.
 
-The two rows take 2 x 33.6 = 67.2 um of the 131 um height, leaving 64 um for the two bands. The
-south band holds the queue, bank state, picker, tracker, DFI stage and the queue macro, with the
-DFI registers along the south edge. Its flops are about four times those of the north band:
+Macro rows
+~~~~~~~~~~
 
-========== ============================== ============== ============ =============
-Band       Contents                       Cell area      Height       Utilization
-========== ============================== ============== ============ =============
-south      scheduler, DFI, queue macro    about 5,600    48 um        about 60%
-north      host port                      about 1,500    16 um        about 48%
-========== ============================== ============== ============ =============
+The write-buffer row sits directly above the read-return row, and each row is five pairs. Pair p
+holds macros p (mirrored, pins east) and p+5 (unmirrored, pins west) of its buffer, with a shared
+pin channel between them. Macros p and p+5 carry the same bit positions of both DFI halves (line
+bits j and 320+j), so one corridor serves them at the host edge and at the DFI edge. The channels
+of both rows line up into five north-south corridors, through which the line flow runs, and over
+the macros on M5 and M7. Each channel is 18.2 um wide and carries a soft placement blockage, so
+placement keeps it free for the macro nets and their hold buffers. The queue payload macro sits
+below the read-return row, under pairs 2 and 3.
 
-The south band is 196 x 48 = 9,408 um2 and the north band 196 x 16 = 3,136 um2. The north band
-is left emptier because the 1,280 host line bits fan into the corridors there. The band heights
-are estimates and are reset from the trial netlist's cell area per band. The register port sits
-at the south end of the east edge.
+Bands
+~~~~~
+
+The macro rows sit north of centre. The south band holds the queue, bank state, picker, tracker,
+DFI stage and the queue macro, with the DFI registers along the south edge, and it has far more
+flops than the north band, which holds the host port. The bands share the free height in
+proportion to the register area of their units:
+
+========== ============================== ============== ============
+Band       Contents                       Cell area      Height
+========== ============================== ============== ============
+south      scheduler, DFI, queue macro    10,537 um2     76.4 um
+north      host port                      787 um2        5.7 um
+========== ============================== ============== ============
+
+The register port sits at the south end of the east edge. Each ring register sits in a narrow
+column at its exit edge, so the long leg (about 190 um on M6 over the macros) is on the input
+side, where it also gives the 0 ns minimum input delay its hold margin. It crosses the line flow
+on orthogonal layers.
 
 Pins
 ~~~~
 
-Each edge keeps about 8 um free at each corner, so the north and south edges have 180 um for
-pins.
+Each edge keeps about 8 um free at each corner.
 
-====== ================= ====== =========== ============= ================================
-Edge   Group             Pins   Span        Mean pitch    Layers, slots
-====== ================= ====== =========== ============= ================================
-north  host              1,384  180 um      0.130 um      M5 every 4th track (937), M7
-                                                          every 4th track less straps (630)
-south  DFI               1,429  180 um      0.126 um      as north
-west   ring              576    67 um       0.117 um      M4 every 3rd track (466), M6
-                                                          every 3rd track less straps (315)
-east   ring              576    67 um       0.117 um      as west
-east   cfg               79     south band  0.61 um       M4
-west   clocks, resets,   73     north and   0.88 um       M4
-       scan                     south band
-====== ================= ====== =========== ============= ================================
+====== ================= ====== ================================ ==========================================
+Edge   Group             Pins   Layers, slots                    Order
+====== ================= ====== ================================ ==========================================
+north  host              1,384  M5 every 4th track, M7 every     line bits over the corridor of their pair,
+                                4th track less straps            other host ports between corridors
+south  DFI               1,429  as north                         data bits over the corridor of their
+                                                                 pair, other ports between corridors,
+                                                                 A west of B
+west   ring              576    M4 every 3rd track, M6 every     beside the macro rows, bit i at the same
+                                3rd track less straps            height on both edges
+east   ring              576    as west                          as west
+east   cfg               79     M4, M6                           south end
+west,  clocks, resets,   73     M4, M6                           clear of the ring
+east   scan
+====== ================= ====== ================================ ==========================================
 
-One vertical layer at one pin every third M5 track (0.144 um) would need 200 um for the host
-pins, more than the edge, so the north and south pins are shared between M5 and M7. The ring pins
-sit at the height of the macro rows, in the same order on both edges. Each ring register sits in
-a narrow column at its exit edge, so the long leg (about 190 um on M6 over the macros, about
-40 ps of wire) is on the input side, where it also gives the 0 ns minimum input delay its hold
-margin. It crosses the line flow on orthogonal layers.
+One vertical layer at one pin every third M5 track (0.144 um) would need about 200 um for the
+host pins, more than the edge, so the north and south pins are shared between M5 and M7.
 
 Power grid
 ~~~~~~~~~~
 
-* M1 and M2 rails on the standard-cell rows.
-* M5 and M6 straps across the core, with M5 straps across each macro's M4 supply pins.
-* M7 straps as the block's supply pins.
-* Signals route on M2 to M7.
+===== ============= ======== ======== ===================================
+Layer Direction     Width    Pitch    Use
+===== ============= ======== ======== ===================================
+M1    horizontal    0.018    rows     rails
+M2    horizontal    0.018    rows     rails
+M5    vertical      0.12     5.4      straps
+M6    horizontal    0.288    5.4      straps
+M7    vertical      0.544    10.0     straps and block supply pins
+M5    vertical      0.12     2.16     over each macro, onto its M4 rails
+===== ============= ======== ======== ===================================
 
-Sign-off feeds the grid where the chip's M8 straps cross the M7 straps, taken every 20 um, which
-gives about 9 x 6 feed points per net. The limit is 3% per rail at 0.63 V (SS), which is 18.9 mV
-on VDD and 18.9 mV on VSS. In a hierarchy that limit is shared out between the levels, because
-their drops add. This project has one level, measured from the feed points, so the block takes
-the whole 18.9 mV, and the chip's drop above M8 is the chip's own. We budget about 6 mV for the
-M7 to M5 straps and vias and about 13 mV for the M2 and M1 rails. The 21 macros draw 2.5 mW each
-at full rate, 52.5 mW and about 83 mA in all (an estimate from the typical-only view), added to
-the cells' power from the workload run's activity.
+Signals route on M2 to M7. Sign-off feeds the grid where the chip's M8 straps cross the M7
+straps, taken every 20 um, which gives about 11 x 7 feed points per net on this die. The limit is
+3% per rail at 0.63 V (SS), which is 18.9 mV on VDD and 18.9 mV on VSS. In a hierarchy that limit
+is shared out between the levels, because their drops add. This project has one level, measured
+from the feed points, so the block takes the whole 18.9 mV, and the chip's drop above M8 is the
+chip's own. We budget about 6 mV for the M7 to M5 straps and vias and about 13 mV for the M2 and
+M1 rails. The 21 macros draw 2.5 mW each at full rate, 52.5 mW and about 83 mA in all (an
+estimate from the typical-only view), added to the cells' power from the workload run's
+activity.
 
 Budgets
 -------
@@ -438,10 +528,11 @@ fakeregfile_64x64       1     6 + 1 + 6 + 1 + 64                           78
 all                                                                        about 1,680
 ======================= ===== ============================================ ===========
 
-At 0.058 to 0.102 um2 a buffer that is 100 to 170 um2, against a budget of 10% of about
-7,500 um2 of standard cells, 750 um2. The rest, about 580 um2, is for crossings, scan chains and
-port paths. These figures are estimates from the typical-only view. The per-cause report counts
-every hold buffer under exactly one cause: crossing, macro pin, scan chain or port path.
+At 0.058 to 0.102 um2 a buffer that is 100 to 170 um2. The budget is 10% of the standard-cell
+area, about 1,160 um2 for the 11,631 um2 of the 32-entry netlist, which leaves about 1,000 um2
+for crossings, scan chains and port paths. These figures are estimates from the typical-only
+view. The per-cause report counts every hold buffer under exactly one cause: crossing, macro pin,
+scan chain or port path.
 
 Verification
 ------------
@@ -450,71 +541,81 @@ The specification and a reference model come before the RTL. The persistent-DIMM
 model-checked first (below). The top-level testbench is written from this document and the
 interface document by someone other than the RTL's author. It contains:
 
-* a DDR5 timing checker at the DFI pins, which also checks the data-bus rules (one driver, idle
-  cycle on a change of DIMM or direction);
-* an RDIMM model with memory;
+* a DDR5 timing checker at the DFI pins, which also checks the column-slot parity and the
+  data-bus rules (one driver, idle cycle on a change of DIMM or direction);
+* an RDIMM model with memory, and a PHY model that returns X where two drivers overlap;
 * a persistent-DIMM model with read IDs, read-ready in any order, SEND, credits and credit
-  return, which drives X on a bus overlap;
-* host traffic generators, a host sink with random ready, and a scoreboard of every line and
-  completion against a reference model of the ordering rules;
+  return, and a bound on read-ready to SEND;
+* a host source with random idle cycles, a host sink with random ready drops, and a scoreboard
+  of every line and completion against a reference model of the ordering rules;
 * a register-port driver.
 
 Runs
 ~~~~
 
+Every run is the one testbench top with a plusarg (``+test=NAME``). Each run ends with the DIMMs
+and the queue empty, every read ID free and every completion taken.
+
 ================ =========================================================================================
 Run              What it covers
 ================ =========================================================================================
-workload         row-hit read stream on both subchannels over all eight bank groups, both started in one
-                 cycle; prints ``FIGURE rowhit_lines_per_kcycle N`` (goal 1000) over 1,000 steady cycles
-                 with no refresh due; one read per macro per cycle asserted
-write_stream     row-hit write stream over five bank groups of each subchannel, expected 1,000 lines per
-                 kcycle; write scoreboard
-one_group        streams held to one bank group, expected 400 lines per kcycle for reads and 222 for writes
-ready_to_send    read-ready with no contention on both subchannels in both cycle parities; prints
-                 ``FIGURE ready_to_send_cycles N`` (goal at most 5), the worst pin-to-pin latency
-pick_loop        back-to-back commands to one bank, row hits alternating two bank groups, ACTs to
-                 alternating groups, under the DDR5 checker; no column command uses a stale row-hit bit
-ordering         reads and writes, RDIMM and persistent, to one line; an XWRITE held for a credit ahead
-                 of a younger XREAD to its line, which must return the new line
-resets           each reset alone in mid-traffic with the queue full and 32 read IDs outstanding, write
-                 lines owed at a channel reset, a host reset with read-readies counted but not yet sent
-                 (all 32 IDs usable again afterwards), ck_ctl stopped while its reset is pulsed, an access
-                 in the first cycle after each reset ends
-reset_sweep      rst_ctl_n swept in 50 ps steps across one ck_ctl period against a continuous stream
-config_change    latency and timing changes, LOAD and rst_cfg_n during a mixed stream
-hot_row          one row held hot against an aged read and an aged write to another row of its bank;
-                 wait bound asserted
-bus_share        RD mixed with XREAD, XWRITE and SEND on one subchannel; SEND beside a row-hit stream;
-                 read-ready one cycle before a column cycle with a row-hit RD ready and read_latency
-                 equal to send_latency; XREADs on both subchannels in consecutive cycles with one read ID
-                 free
-host_stall       host ready dropped for random single cycles; host_cpl_ready held low across two or more
-                 writes, so the later ones wait for completion space
+workload         row-hit read stream on both subchannels over all eight bank groups, with host ready
+                 dropped in 5% of cycles at random; prints ``FIGURE rowhit_lines_per_kcycle N``
+                 (goal 1000) over 1,000 steady cycles with no refresh due
+streams          row-hit write stream over all eight bank groups of both subchannels, prints
+                 ``FIGURE rowhit_write_lines_per_kcycle N`` (goal 1000); row hits alternating two bank
+                 groups; ACTs to alternating groups; back-to-back hits and misses to one bank of each
+                 subchannel
+onegroup         read and write streams held to one bank group of A and of B, against the interface
+                 document's one-group figures (``onegroup_read_lines_per_kcycle``,
+                 ``onegroup_write_lines_per_kcycle``)
+persistent       read-ready with no contention on both subchannels, prints ``FIGURE ready_to_send_cycles N``
+                 (goal at most 5), the worst pin-to-pin latency; XWRITEs against three credits with
+                 XREADs to the same lines; more XREADs than read IDs; INJECT with the channel disabled,
+                 and dropped with it enabled
+mixed            RD, XREAD and XWRITE with their SENDs on one subchannel, with refresh and read_latency
+                 equal to send_latency; host_cpl_ready held low across 200 writes; random traffic with
+                 host idles and ready drops
+ordering         reads and writes, RDIMM and persistent, to one line in every bank group, including an
+                 XWRITE ahead of a younger XREAD to its line; then random traffic over few rows
+aging            age limit 64; a write beside a row-hit read stream to other bank groups, a SEND beside the
+                 same stream, and a hot row against an aged read to another row of its bank; the wait
+                 bounds asserted
+channel_reset    rst_ctl_n with a write line owed, with the queue full and 32 read IDs outstanding, and
+                 with ck_ctl stopped while the reset is pulsed; the status-1 completion; a command
+                 accepted in the first cycle after the reset
+reset_sweep      rst_ctl_n swept in 50 ps steps across one ck_ctl period, each time with commands in flight
+host_reset       rst_mesh_n with the queue full and 32 read IDs outstanding, tags reused at once, a
+                 command accepted in the first cycle after the reset
+config           register defaults and an unused address; LOAD of new latencies and timing under a read
+                 stream; rst_cfg_n in mid-request and mid-traffic, staged registers back to defaults and
+                 channel enable kept
+random           every op over eight bank groups with refresh, host idles and ready drops (``+seed=2``)
 ================ =========================================================================================
 
-Both fixed latencies (the pick loop and read-ready to SEND) are measured by pick_loop and
-ready_to_send on the routed netlist as well as on the RTL. Every run is a single testbench top
-with a plusarg, and all twelve together are kept under 40 seconds.
+The exit criteria ask for both fixed latencies in simulation of the routed netlist: read-ready to
+SEND from ``persistent``, and back-to-back commands to one bank from ``streams``. The flow has not
+reached a routed netlist yet, so this has not been run.
 
 Sign-off
 --------
 
 Sign-off is the installed ``signoff`` command, configured in signoff/ for the one level, with the
-locked limits file. ``make signoff`` rebuilds the level from a clean checkout to GDS and runs it
-together with the project's own scripts:
+locked limits file. The misses that stand open are listed in signoff/pending. CI runs the
+testbench, the bench checks of the command, the flow through placement, equivalence of the
+placed netlist, the early check of the command and the floorplan check
+(``scripts/check_floorplan.tcl``: utilization, keep-outs, pin sides and order, macro
+orientation, ring columns, band density, chains, routing layers). ``make checks`` runs the
+project's own scripts on the final layout:
 
-* scan shift simulation through every chain;
-* a short four-state simulation in which no control output is unknown after reset;
-* hold buffers by cause;
-* clock-tree skew and insertion per domain;
-* SLVT share of cells;
-* Gray pointer skew;
-* the floorplan and scan check (utilization, keep-outs, pin sides, macro orientation, chains,
-  routing layers), which CI also runs on the placed design;
-* the pick-loop depth on the placed run.
+* clock-tree skew and insertion per domain (``scripts/check_clocks.tcl``);
+* Gray pointer skew (``scripts/check_gray_skew.tcl``);
+* hold buffers by cause (``scripts/check_hold_buffers.tcl``);
+* SLVT share of cells and utilization (``scripts/check_slvt.py``, ``scripts/check_utilization.py``).
 
-Flat timing across a hierarchy does not apply, because the block is one level.
+The placement stage reports the pick-loop path. The scan shift simulation through every chain
+and the short four-state simulation in which no control output is unknown after reset are not
+written yet. Flat timing across a hierarchy does not apply, because the block is one level.
 
 Protocol models
 ---------------

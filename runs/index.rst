@@ -26,7 +26,7 @@ the typical-only SRAM views are estimates.
      - not run
      - --
      - --
-     - 126,229 cells, 22,761 um2
+     - 126,229 cells, 22,761 um2 with macros
    * - `place_chain_order`_
      - working tree before 92bbbe5
      - global route for judgement
@@ -53,7 +53,7 @@ the typical-only SRAM views are estimates.
      - not run
      - 86 tracks, 0.6% of the die over 100%
      - not run
-     - 73,552 cells, 17,364 um2, 89,230 instances
+     - 73,552 cells, 11,631 um2 of standard cells, 89,230 instances
 
 .. _synth_q48: synth_q48.rst
 .. _place_chain_order: place_chain_order.rst

@@ -1,7 +1,8 @@
 place_q32: placed at 32 queue entries
 =====================================
 
-Synthesis of commit a37d874 gave 73,552 cells (17,364 um2). The floorplan sized the die at
+Synthesis of commit a37d874 gave 73,552 cells (17,364 um2 with the macros, 11,631 um2 of
+standard cells). The floorplan sized the die at
 227.2 x 151.5 um for 52% starting utilization, with a south band of 76.4 um and a north band of
 5.7 um. Detailed placement ended at 59.2% utilization with 89,230 instances, 32 scan chains of
 670 to 671 flops and 28 lockup latches. The placement checks passed in both modes (21 macros,

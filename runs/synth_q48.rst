@@ -1,7 +1,7 @@
 synth_q48: first synthesis of the full RTL
 ==========================================
 
-The first synthesis of the whole block at 48 queue entries gave 126,229 cells (22,761 um2) and
+The first synthesis of the whole block at 48 queue entries gave 126,229 cells (22,761 um2 with the 5,852 um2 of macros) and
 24,370 registers, two and a half times the 50,000-cell estimate. The worst ck_ctl path at ideal
 clocks ran from the read-buffer pointer synchronizer into the bank-state precharge counters:
 
