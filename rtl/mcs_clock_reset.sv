@@ -20,6 +20,7 @@ module mcs_clock_reset (
 
   // CK_CTL
   output logic ctl_reset,          // channel logic in reset
+  output logic phy_reset,          // DFI stage, from the pin without waiting for the host port
   output logic ctl_clear,          // ck_ctl halves of the crossings held clear
   output logic host_drain,         // to the scheduler
   input  logic drain_done,         // from the scheduler
@@ -121,26 +122,32 @@ module mcs_clock_reset (
   logic ctl_running;               // ck_ctl
   logic ctl_running_mesh;
   logic ctl_reset_mesh;
+  logic close_request;             // ck_ctl
+  logic close_request_mesh;
+  logic close_ack;                 // ck_mesh
+  logic close_ack_ctl;
 
-  mcs_sync #(.WIDTH(2)) u_to_ctl (
+  mcs_sync #(.WIDTH(3)) u_to_ctl (
     .clk      (clk_ctl),
-    .data_in  ({clear_request, drain_request}),
-    .data_out ({clear_request_ctl, drain_request_ctl})
+    .data_in  ({close_ack, clear_request, drain_request}),
+    .data_out ({close_ack_ctl, clear_request_ctl, drain_request_ctl})
   );
 
-  // The channel reset reaches ck_mesh straight from its synchronizer,
+  // The channel reset also reaches ck_mesh straight from its synchronizer,
   // which asserts without a clock, so the host ports close even while
   // ck_ctl is stopped.
-  mcs_sync #(.WIDTH(4)) u_to_mesh (
+  mcs_sync #(.WIDTH(5)) u_to_mesh (
     .clk      (clk_mesh),
-    .data_in  ({clear_ack, drain_ack, ctl_running, ctl_reset_sync}),
-    .data_out ({clear_ack_mesh, drain_ack_mesh, ctl_running_mesh, ctl_reset_mesh})
+    .data_in  ({close_request, clear_ack, drain_ack, ctl_running, ctl_reset_sync}),
+    .data_out ({close_request_mesh, clear_ack_mesh, drain_ack_mesh, ctl_running_mesh, ctl_reset_mesh})
   );
 
   // CK_CTL SIDE
-  // The channel logic stays in reset until the pin is released and a
-  // clear of both crossing halves has ended after it. A clear is not
-  // acknowledged while the pin is held, so it cannot end too early.
+  // A channel reset is entered only after ck_mesh has closed the host
+  // ports and acknowledged, so no command is taken while the channel
+  // logic is in reset. The logic leaves reset only once the acknowledge
+  // has fallen again, so a late acknowledge is never taken for a new
+  // request. This needs ck_mesh to run during a channel reset.
   typedef enum logic [1:0] {
     CTL_IDLE,
     CTL_ACK,
@@ -151,13 +158,34 @@ module mcs_clock_reset (
   logic [1:0] ctl_settle;
   logic       clear_complete;
   logic [2:0] drain_age;
+  logic       reset_owed;          // pin seen, channel not yet in reset
 
   always_ff @(posedge clk_ctl) begin
     if (ctl_request) begin
+      reset_owed <= 1'b1;
+    end else if (close_ack_ctl) begin
+      reset_owed <= 1'b0;
+    end
+  end
+
+  assign close_request = reset_owed;
+
+  // The DFI stage only drives the PHY and takes no transfer from the
+  // host, so its outputs go idle as soon as the pin is seen.
+  always_ff @(posedge clk_ctl) begin
+    phy_reset <= ctl_request | reset_owed;
+  end
+
+  // The channel logic stays in reset until the pin is released and a
+  // clear of both crossing halves has ended after it. A clear is not
+  // acknowledged while the pin is held or the entry is pending, so it
+  // cannot end too early.
+  always_ff @(posedge clk_ctl) begin
+    if (((reset_owed | ctl_request) & close_ack_ctl) | (ctl_reset & ctl_request)) begin
       ctl_reset <= 1'b1;
       clear_complete <= 1'b0;
     end else begin
-      if (clear_complete) begin
+      if (clear_complete & ~reset_owed & ~close_ack_ctl) begin
         ctl_reset <= 1'b0;
       end
       if (crossing_clear) begin
@@ -167,7 +195,7 @@ module mcs_clock_reset (
   end
 
   always_ff @(posedge clk_ctl) begin
-    if (ctl_request) begin
+    if (ctl_request | reset_owed) begin
       ctl_state <= CTL_IDLE;
       clear_ack <= 1'b0;
       ctl_settle <= 2'd0;
@@ -218,7 +246,7 @@ module mcs_clock_reset (
   assign host_drain = drain_request_ctl | ctl_clear | crossing_clear;
 
   always_ff @(posedge clk_ctl) begin
-    ctl_running <= ~ctl_reset & ~ctl_request;
+    ctl_running <= ~ctl_reset & ~ctl_request & ~reset_owed;
   end
 
   // CK_MESH SIDE
@@ -239,10 +267,12 @@ module mcs_clock_reset (
   logic        channel_case;
   logic        ctl_reset_mesh_delayed;
   logic        ctl_event;
+  logic        channel_request;
   logic        channel_only;
   logic        close_done;
   logic        restart;
 
+  assign channel_request = ctl_reset_mesh | close_request_mesh;
   assign ctl_event = ctl_reset_mesh & ~ctl_reset_mesh_delayed;
   assign channel_only = channel_case & ~host_case;
   assign close_done = (mesh_wait == 2'd3) & host_idle & ~clear_ack_mesh;
@@ -255,7 +285,7 @@ module mcs_clock_reset (
     mesh_next = mesh_state;
     case (mesh_state)
       MESH_RUN: begin
-        if (ctl_reset_mesh) begin
+        if (channel_request) begin
           mesh_next = MESH_CLOSE;
         end
       end
@@ -285,7 +315,7 @@ module mcs_clock_reset (
         end
       end
       default: begin
-        if ((~channel_only | (owed_zero & reset_cpl_loaded)) & ctl_running_mesh & ~ctl_reset_mesh) begin
+        if ((~channel_only | (owed_zero & reset_cpl_loaded)) & ctl_running_mesh & ~channel_request) begin
           mesh_next = MESH_RUN;
         end
       end
@@ -293,6 +323,13 @@ module mcs_clock_reset (
     if (restart | mesh_request) begin
       mesh_next = MESH_CLOSE;
     end
+  end
+
+  // The acknowledge sets at the same edge as the host port's ready
+  // registers clear, since both take ports_open low. It stays set while the
+  // ck_ctl request does, so a short pin pulse is not lost.
+  always_ff @(posedge clk_mesh) begin
+    close_ack <= channel_request;
   end
 
   always_ff @(posedge clk_mesh) begin
@@ -305,11 +342,11 @@ module mcs_clock_reset (
   always_ff @(posedge clk_mesh) begin
     if (mesh_request) begin
       host_case <= 1'b1;
-      channel_case <= ctl_reset_mesh;
-    end else if ((mesh_state == MESH_RUN) & ctl_reset_mesh) begin
+      channel_case <= channel_request;
+    end else if ((mesh_state == MESH_RUN) & channel_request) begin
       host_case <= 1'b0;
       channel_case <= 1'b1;
-    end else if (ctl_reset_mesh) begin
+    end else if (channel_request) begin
       channel_case <= 1'b1;
     end
   end
@@ -323,7 +360,7 @@ module mcs_clock_reset (
   end
 
   assign host_reset = mesh_request;
-  assign ports_open = (mesh_state == MESH_RUN) & ~mesh_request & ~ctl_reset_mesh;
+  assign ports_open = (mesh_state == MESH_RUN) & ~mesh_request & ~channel_request;
   assign port_flush = (mesh_state == MESH_CLOSE) & close_done & channel_only & ~mesh_request;
   assign mesh_clear = (mesh_state == MESH_UNCLEAR) | (mesh_state == MESH_SETTLE);
   assign clear_lines = host_case;

@@ -122,9 +122,17 @@ module mcs_picker
   end
 
   // REGISTERED READY BITS
+  // The rival terms of the age compare take their own copies, one per
+  // group of RIVAL_GROUP entries, so that no ready flop drives a whole
+  // column of the matrix through a buffer tree.
+  localparam int RIVAL_GROUP = 8;
+  localparam int RIVAL_COPIES = (N + RIVAL_GROUP - 1) / RIVAL_GROUP;
+
   logic [N-1:0] ready;          // any command
   logic [N-1:0] ready_column;
   logic [N-1:0] ready_miss;
+  logic [N-1:0] rival_column [RIVAL_COPIES];
+  logic [N-1:0] rival_miss [RIVAL_COPIES];
 
   assign any_ready = |ready;
 
@@ -149,16 +157,27 @@ module mcs_picker
     assign any_xread[s] = |(ready_column & is_xread & mask);
   end
 
+  // Both rival sums are formed and the entry's own kind selects one at the
+  // end, so its ready bit does not fan out over its row.
   for (genvar i = 0; i < N; i++) begin : g_pick
-    logic [N-1:0] older_rival;
+    logic [N-1:0] column_rival;
+    logic [N-1:0] miss_rival;
+    logic         column_lost;
+    logic         miss_lost;
+
     for (genvar j = 0; j < N; j++) begin : g_rival
       if (j == i) begin : g_self
-        assign older_rival[j] = 1'b0;
+        assign column_rival[j] = 1'b0;
+        assign miss_rival[j] = 1'b0;
       end else begin : g_other
-        assign older_rival[j] = (ready_column[i] ? ready_column[j] : ready_miss[j]) && older[j][i];
+        assign column_rival[j] = rival_column[i / RIVAL_GROUP][j] && older[j][i];
+        assign miss_rival[j] = rival_miss[i / RIVAL_GROUP][j] && older[j][i];
       end
     end
-    assign win_raw[i] = ready[i] && !(|older_rival) && !(ready_miss[i] && any_column[sub[i]]);
+
+    assign column_lost = |column_rival;
+    assign miss_lost = (|miss_rival) || any_column[sub[i]];
+    assign win_raw[i] = ready_column[i] ? !column_lost : (ready_miss[i] && !miss_lost);
     assign win[i] = win_raw[i] && !send_go[sub[i]];
   end
 
@@ -255,30 +274,68 @@ module mcs_picker
                         || last_act_tight[sub[i]];
   end
 
-  // AGE SOURCES, REGISTERED
-  // Every entry younger than an aged one is not aged itself, so an aged
-  // entry that has its credit, read ID or buffer slot holds back the column
-  // commands of every entry of its subchannel that is not aged, and the ACT
-  // and PRE of those to its bank. A pending row hit holds back PRE to its
-  // bank in the same way.
+  // AGE BLOCKS, REGISTERED
+  // Each entry is held back by the older entries of its subchannel:
+  // - an aged RDIMM entry blocks column commands, ACTs and PREs to its bank
+  // - an aged entry that has its credit, read ID or buffer slot blocks
+  //   every column command of the subchannel
+  // - a pending row hit blocks PREs to its bank, except those of an aged
+  //   entry older than the row hit
+  // A younger PRE is blocked even behind an aged entry that waits for a
+  // buffer slot, because the ACT after it would be blocked anyway. Older
+  // is taken from the matrix, not from the aged bits, because an entry
+  // that waits long enough ages behind an aged one. The blocks are 
+  // cycle or two late, which only holds a younger entry a little longer.
+  logic [N-1:0] aged_rdimm;
   logic [N-1:0] aged_source;
-  logic [1:0]   column_source;
-  logic [N-1:0] bank_source;
+  logic [N-1:0] hit_source;
   logic [N-1:0] resource_here;
+  logic [N-1:0] age_column_block;
+  logic [N-1:0] age_miss_block;
 
+  // The sources are registered before the compare, so every block is two
+  // cycles late. The loop to the ready bits does not pass through here.
   for (genvar i = 0; i < N; i++) begin : g_source
     assign resource_here[i] = resource_ok[sub[i]][entry_key[i].op];
-    assign aged_source[i] = entry_valid[i] && entry_aged[i] && resource_here[i];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        aged_rdimm[i] <= 1'b0;
+        aged_source[i] <= 1'b0;
+        hit_source[i] <= 1'b0;
+      end else begin
+        aged_rdimm[i] <= entry_valid[i] && entry_aged[i] && !persistent[i];
+        aged_source[i] <= entry_valid[i] && entry_aged[i] && resource_here[i];
+        hit_source[i] <= entry_valid[i] && entry_row_hit[i] && !persistent[i];
+      end
+    end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      column_source <= '0;
-      bank_source <= '0;
-    end else begin
-      column_source[0] <= |(aged_source & ~sub);
-      column_source[1] <= |(aged_source & sub);
-      bank_source <= aged_source | (entry_valid & entry_row_hit & ~persistent);
+  for (genvar i = 0; i < N; i++) begin : g_age_block
+    logic [N-1:0] older_column;
+    logic [N-1:0] bank_column;
+    logic [N-1:0] hit_column;
+
+    for (genvar j = 0; j < N; j++) begin : g_rival
+      if (j == i) begin : g_self
+        assign older_column[j] = 1'b0;
+        assign bank_column[j] = 1'b0;
+        assign hit_column[j] = 1'b0;
+      end else begin : g_other
+        assign older_column[j] = older[j][i];
+        assign bank_column[j] = same_bank[j][i];
+        assign hit_column[j] = same_bank[j][i] && !(entry_aged[i] && older[i][j]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        age_column_block[i] <= 1'b0;
+        age_miss_block[i] <= 1'b0;
+      end else begin
+        age_column_block[i] <= |(older_column & (aged_source | (bank_column & aged_rdimm)));
+        age_miss_block[i] <= |((older_column & bank_column & aged_rdimm) | (hit_column & hit_source));
+      end
     end
   end
 
@@ -335,7 +392,6 @@ module mcs_picker
   // READY FOR THE NEXT CYCLE
   for (genvar i = 0; i < N; i++) begin : g_ready
     logic [5:0]   bank_index;
-    logic [N-1:0] miss_by;
     logic         column_block;
     logic         miss_block;
     logic         bus_block;
@@ -348,17 +404,9 @@ module mcs_picker
 
     assign bank_index = {entry_key[i].sub, entry_key[i].group, entry_key[i].bank};
 
-    for (genvar j = 0; j < N; j++) begin : g_rival
-      if (j == i) begin : g_self
-        assign miss_by[j] = 1'b0;
-      end else begin : g_other
-        assign miss_by[j] = same_bank[j][i] && bank_source[j];
-      end
-    end
-
     assign column_block = (order_count[i] != 6'd0) || alloc_last[i];
-    assign miss_block = (|miss_by) && !entry_aged[i];
-    assign bus_block = column_source[sub[i]] && !entry_aged[i];
+    assign miss_block = age_miss_block[i];
+    assign bus_block = age_column_block[i];
 
     assign bank_column_ok = persistent[i] || (is_write[i] ? may_write[bank_index] : may_read[bank_index]);
 
@@ -383,6 +431,18 @@ module mcs_picker
         ready[i] <= keep_any && !clear_bank[i];
         ready_column[i] <= keep_column && !clear_bank[i];
         ready_miss[i] <= keep_miss && !clear_bank[i];
+      end
+    end
+
+    for (genvar c = 0; c < RIVAL_COPIES; c++) begin : g_copy
+      always_ff @(posedge clk) begin
+        if (rst || flush) begin
+          rival_column[c][i] <= 1'b0;
+          rival_miss[c][i] <= 1'b0;
+        end else begin
+          rival_column[c][i] <= keep_column && !clear_bank[i];
+          rival_miss[c][i] <= keep_miss && !clear_bank[i];
+        end
       end
     end
   end

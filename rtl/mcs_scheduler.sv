@@ -6,6 +6,7 @@ module mcs_scheduler
 ) (
   input  logic                 clk,                // ck_ctl after the scan clock mux
   input  logic                 rst,                // channel reset, synchronous, active high
+  input  logic                 phy_reset,          // DFI stage only, ahead of the channel reset
   input  logic                 scan_en,            // test enable of the clock gates
 
   // WORKING CONFIGURATION (from mcs_regs, ck_ctl side)
@@ -170,6 +171,7 @@ module mcs_scheduler
   logic                        bus_idle;
 
   // DFI STAGE
+  logic                        dfi_reset;
   logic [1:0]                  read_ready;
   logic [1:0]                  write_credit;
   logic [1:0]                  id_release;
@@ -425,9 +427,11 @@ module mcs_scheduler
     .bus_idle        (bus_idle)
   );
 
+  assign dfi_reset = rst | phy_reset;
+
   mcs_dfi u_dfi (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (dfi_reset),
     .scan_en           (scan_en),
     .timing            (timing),
     .channel_enable    (channel_enable),

@@ -92,6 +92,7 @@ module thirsk_mcs #(
   logic clk_cfg;
   logic cfg_reset;
   logic ctl_reset;
+  logic phy_reset;
   logic ctl_clear;
   logic host_drain;
   logic drain_done;
@@ -122,6 +123,7 @@ module thirsk_mcs #(
     .clk_cfg           (clk_cfg),
     .cfg_reset         (cfg_reset),
     .ctl_reset         (ctl_reset),
+    .phy_reset         (phy_reset),
     .ctl_clear         (ctl_clear),
     .host_drain        (host_drain),
     .drain_done        (drain_done),
@@ -378,6 +380,7 @@ module thirsk_mcs #(
   ) u_scheduler (
     .clk                (clk_ctl),
     .rst                (ctl_reset),
+    .phy_reset          (phy_reset),
     .scan_en            (scan_en),
     .timing             (timing),
     .channel_enable     (channel_enable),
