@@ -20,7 +20,7 @@ module mcs_bank_state
   input  logic [1:0][4:0]         late_bank,
   input  logic [1:0][16:0]        late_row,
 
-  // FLAGS FOR THE NEXT CYCLE
+  // FLAGS FOR THE CYCLE AFTER NEXT, REGISTERED BY EACH QUEUE ENTRY
   output logic [BANKS-1:0]        may_miss,
   output logic [BANKS-1:0]        may_read,
   output logic [BANKS-1:0]        may_write,
@@ -48,10 +48,10 @@ module mcs_bank_state
 
   // A counter holds the cycles left until its command may issue. It is
   // reloaded by the command issued in the previous cycle, and the flags are
-  // registered from its next value: a flag tells that the command may issue
-  // in the cycle after next. The picker clears what a pick affects for the
-  // two cycles before the flags catch up, so the bank state stays out of the
-  // pick loop.
+  // taken from its next value: a flag tells that the command may issue in the
+  // cycle after next. The picker registers them and clears what a pick
+  // affects for the two cycles before the flags catch up, so the bank state
+  // stays out of the pick loop.
   function automatic logic free_soon(input logic [6:0] value);
     return (value <= 7'd1);
   endfunction
@@ -276,7 +276,9 @@ module mcs_bank_state
 
   // BANK COUNTERS AND FLAGS
   // One counter serves both ACT and column commands: a closed bank counts
-  // tRP to its ACT and an open one tRCD to its first column command.
+  // tRP to its ACT and an open one tRCD to its first column command. The
+  // flags are not registered here. Each queue entry keeps its own bank's
+  // flags in flops, so no 64-way select lies between them and its ready bits.
   logic [BANKS-1:0][6:0] bank_count;
   logic [BANKS-1:0][6:0] pre_count;         // tRAS, tRTP, tWR
   logic [BANKS-1:0]      pre_zero;
@@ -344,18 +346,16 @@ module mcs_bank_state
         bank_count[b] <= '0;
         pre_count[b] <= '0;
         bank_open[b] <= 1'b0;
-        may_miss[b] <= 1'b1;
-        may_read[b] <= 1'b0;
-        may_write[b] <= 1'b0;
       end else begin
         bank_count[b] <= bank_next;
         pre_count[b] <= pre_next;
         bank_open[b] <= open_next;
-        may_miss[b] <= open_next ? pre_free : (bank_free && act_group_free[G] && act_sub_free_next[S]);
-        may_read[b] <= open_next && bank_free && read_group_free[G] && read_sub_free_next[S];
-        may_write[b] <= open_next && bank_free && write_group_free[G] && write_sub_free_next[S];
       end
     end
+
+    assign may_miss[b] = open_next ? pre_free : (bank_free && act_group_free[G] && act_sub_free_next[S]);
+    assign may_read[b] = open_next && bank_free && read_group_free[G] && read_sub_free_next[S];
+    assign may_write[b] = open_next && bank_free && write_group_free[G] && write_sub_free_next[S];
 
     // Open row, written with the ACT
     mcs_clock_gate u_row_gate (

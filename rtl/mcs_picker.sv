@@ -18,7 +18,7 @@ module mcs_picker
   input  entry_key_t                     alloc_key,
   input  logic                           flush,             // entries dropped at this edge
 
-  // BANK FLAGS FOR THE NEXT CYCLE
+  // BANK FLAGS FOR THE CYCLE AFTER NEXT
   input  logic [BANKS-1:0]               may_miss,          // PRE if open, else ACT
   input  logic [BANKS-1:0]               may_read,
   input  logic [BANKS-1:0]               may_write,
@@ -389,31 +389,59 @@ module mcs_picker
     end
   end
 
+  // BANK FLAGS OF EACH ENTRY
+  // Each entry registers the flags of its own bank, so its ready bit reads
+  // a flop instead of a 64-way select behind the key. A new entry takes
+  // those of the allocated key.
+  logic [5:0]   alloc_bank_index;
+  logic         alloc_column_ok;
+  logic         alloc_miss_ok;
+  logic [N-1:0] bank_column_ok;
+  logic [N-1:0] bank_miss_ok;
+
+  assign alloc_bank_index = {alloc_key.sub, alloc_key.group, alloc_key.bank};
+  assign alloc_column_ok = alloc_key.op[1]
+                        || (alloc_key.op[0] ? may_write[alloc_bank_index] : may_read[alloc_bank_index]);
+  assign alloc_miss_ok = may_miss[alloc_bank_index];
+
+  // Read only while the entry is valid, so no reset
+  for (genvar i = 0; i < N; i++) begin : g_bank_flags
+    logic [5:0] bank_index;
+    logic       column_ok;
+
+    assign bank_index = {entry_key[i].sub, entry_key[i].group, entry_key[i].bank};
+    assign column_ok = persistent[i] || (is_write[i] ? may_write[bank_index] : may_read[bank_index]);
+
+    always_ff @(posedge clk) begin
+      if (alloc[i]) begin
+        bank_column_ok[i] <= alloc_column_ok;
+        bank_miss_ok[i] <= alloc_miss_ok;
+      end else begin
+        bank_column_ok[i] <= column_ok;
+        bank_miss_ok[i] <= may_miss[bank_index];
+      end
+    end
+  end
+
   // READY FOR THE NEXT CYCLE
   for (genvar i = 0; i < N; i++) begin : g_ready
-    logic [5:0]   bank_index;
     logic         column_block;
     logic         miss_block;
     logic         bus_block;
-    logic         bank_column_ok;
     logic         base_column;
     logic         base_miss;
     logic         keep_column;
     logic         keep_miss;
     logic         keep_any;
 
-    assign bank_index = {entry_key[i].sub, entry_key[i].group, entry_key[i].bank};
-
     assign column_block = (order_count[i] != 6'd0) || alloc_last[i];
     assign miss_block = age_miss_block[i];
     assign bus_block = age_column_block[i];
 
-    assign bank_column_ok = persistent[i] || (is_write[i] ? may_write[bank_index] : may_read[bank_index]);
-
-    assign base_column = entry_valid[i] && entry_row_hit[i] && bank_column_ok
+    assign base_column = entry_valid[i] && entry_row_hit[i] && bank_column_ok[i]
                       && class_ok[sub[i]][entry_key[i].op]
                       && !column_block && !bus_block && !again_column[i];
-    assign base_miss = entry_valid[i] && !entry_row_hit[i] && !persistent[i] && may_miss[bank_index]
+    assign base_miss = entry_valid[i] && !entry_row_hit[i] && !persistent[i] && bank_miss_ok[i]
                     && miss_enable[sub[i]] && !miss_block && !again_miss[i];
 
     // Everything but the bank clear is known early; the clear comes last.
