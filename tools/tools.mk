@@ -13,7 +13,7 @@ PNR_VERSION    = laypnr -version
 
 # SIMULATION
 SIM            = verilator
-SIM_FLAGS      = --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique
+SIM_FLAGS      = --binary --timing -j 8 --output-split-cfuncs 1000 --output-groups 8 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique
 SIM_RUN_FLAGS  = +verilator+rand+reset+2
 SIM_VERSION    = verilator --version
 
