@@ -12,7 +12,8 @@ MODELS  := models/fakeregfile_64x64.v models/fakeregfile_128x64.v
 comma := ,
 empty :=
 space := $(empty) $(empty)
-.PHONY: all synth floorplan place check-place check-floorplan equivalence early test model signoff clean FORCE
+.PHONY: all synth floorplan place check-place check-floorplan equivalence early test model signoff clean FORCE \
+        cts route eco finish views checks
 
 all: place
 
@@ -50,9 +51,8 @@ $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha
 synth: $(SYNTH_NETLIST)
 
 # FLOORPLAN
-FLOW_FILES        := $(sort $(wildcard flow/*))
 FLOORPLAN_DB      := $(BUILD)/floorplan/$(TOP).odb
-FLOORPLAN_INPUTS   = $(SYNTH_NETLIST) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_FILES) tools/tools.mk
+FLOORPLAN_INPUTS   = $(SYNTH_NETLIST) $(FUNC_SDC) $(SHIFT_SDC) flow/floorplan.tcl flow/scenes.tcl tools/tools.mk
 
 $(BUILD)/floorplan/inputs.sha: $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),$(PNR) flow/floorplan.tcl)
@@ -66,7 +66,7 @@ floorplan: $(FLOORPLAN_DB)
 PLACE_DB      := $(BUILD)/place/$(TOP).odb
 PLACE_DEF     := $(BUILD)/place/$(TOP).def
 PLACE_NETLIST := $(BUILD)/place/$(TOP).v
-PLACE_INPUTS   = $(FLOORPLAN_DB) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_FILES) tools/tools.mk
+PLACE_INPUTS   = $(FLOORPLAN_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/place.tcl flow/scan.tcl flow/scenes.tcl tools/tools.mk
 
 $(BUILD)/place/inputs.sha: $(PLACE_INPUTS) FORCE
 	$(call stamp,$(PLACE_INPUTS),$(PNR) flow/place.tcl)
@@ -100,6 +100,97 @@ check-floorplan: $(PLACE_DEF)
 early: $(PLACE_DEF)
 	signoff run $(CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff/early
 
+# BACK END
+# Every back-end stage runs at one fixed thread count, so that a rerun repeats its result.
+BACKEND_THREADS := 8
+BACKEND_ENV      = BUILD=$(BUILD) SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC) THREADS=$(BACKEND_THREADS)
+BACKEND_COMMON   = $(FUNC_SDC) $(SHIFT_SDC) flow/scenes.tcl tools/tools.mk
+
+# CLOCK TREES (port buffers, trees, setup and hold repair)
+CTS_DEF    := $(BUILD)/cts/$(TOP).def
+CTS_INPUTS  = $(PLACE_DEF) flow/cts.tcl $(BACKEND_COMMON)
+
+$(BUILD)/cts/inputs.sha: $(CTS_INPUTS) FORCE
+	$(call stamp,$(CTS_INPUTS),$(PNR) flow/cts.tcl $(BACKEND_THREADS))
+
+$(CTS_DEF) $(BUILD)/cts/$(TOP).odb &: $(BUILD)/cts/inputs.sha
+	$(BACKEND_ENV) $(PNR) -log $(BUILD)/cts/cts.log flow/cts.tcl
+
+cts: $(CTS_DEF)
+
+# ROUTING (global route, repair, detailed route, fill)
+ROUTE_DEF    := $(BUILD)/route/$(TOP).def
+ROUTE_INPUTS  = $(CTS_DEF) flow/route.tcl $(BACKEND_COMMON)
+
+$(BUILD)/route/inputs.sha: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_INPUTS),$(PNR) flow/route.tcl $(BACKEND_THREADS))
+
+$(ROUTE_DEF) $(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP)_ss.spef &: $(BUILD)/route/inputs.sha
+	$(BACKEND_ENV) $(PNR) -log $(BUILD)/route/route.log flow/route.tcl
+
+route: $(ROUTE_DEF)
+
+# ECO on the routed database
+ECO_DEF    := $(BUILD)/eco/$(TOP).def
+ECO_INPUTS  = $(ROUTE_DEF) $(BUILD)/route/$(TOP)_ss.spef flow/eco.tcl $(BACKEND_COMMON)
+
+$(BUILD)/eco/inputs.sha: $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_INPUTS),$(PNR) flow/eco.tcl $(BACKEND_THREADS))
+
+$(ECO_DEF) $(BUILD)/eco/$(TOP).odb &: $(BUILD)/eco/inputs.sha
+	$(BACKEND_ENV) $(PNR) -log $(BUILD)/eco/eco.log flow/eco.tcl
+
+eco: $(ECO_DEF)
+
+# FINISH (checks, netlist, SDC, parasitics, GDS)
+FINAL_DIR     := $(BUILD)/final
+FINAL_DEF     := $(FINAL_DIR)/$(TOP).def
+FINAL_GDS     := $(FINAL_DIR)/$(TOP).gds
+FINISH_INPUTS  = $(ECO_DEF) flow/finish.tcl scripts/merge_gds.py $(BACKEND_COMMON)
+
+$(FINAL_DIR)/inputs.sha: $(FINISH_INPUTS) FORCE
+	$(call stamp,$(FINISH_INPUTS),$(PNR) flow/finish.tcl $(BACKEND_THREADS))
+
+$(FINAL_DEF) $(FINAL_GDS) $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP)_ss.spef &: $(FINAL_DIR)/inputs.sha
+	$(BACKEND_ENV) $(PNR) -log $(FINAL_DIR)/finish.log flow/finish.tcl
+
+finish: $(FINAL_DEF) $(FINAL_GDS)
+
+# HAND-OFF VIEWS
+# Each corner's timing model is written in a session of its own.
+VIEWS        := $(FINAL_DIR)/views/$(TOP)_ss.lib $(FINAL_DIR)/views/$(TOP)_ff.lib $(FINAL_DIR)/views/$(TOP).lef
+VIEWS_INPUTS  = $(FINAL_DEF) $(FINAL_DIR)/$(TOP)_ss.spef flow/views.tcl $(BACKEND_COMMON)
+
+$(FINAL_DIR)/views/inputs.sha: $(VIEWS_INPUTS) FORCE
+	$(call stamp,$(VIEWS_INPUTS),$(PNR) flow/views.tcl $(BACKEND_THREADS))
+
+$(VIEWS) &: $(FINAL_DIR)/views/inputs.sha
+	CORNERS=ss $(BACKEND_ENV) $(PNR) -log $(FINAL_DIR)/views/views_ss.log flow/views.tcl
+	CORNERS=ff $(BACKEND_ENV) $(PNR) -log $(FINAL_DIR)/views/views_ff.log flow/views.tcl
+
+views: $(VIEWS)
+
+# OWN CHECKS on the final layout
+# Each prints FIGURE lines; every check runs, and any failure fails the target.
+CHECK_DIR := $(BUILD)/checks
+
+checks: $(FINAL_DEF) $(FINAL_DIR)/$(TOP)_ss.spef
+	@mkdir -p $(CHECK_DIR)
+	@failed=0; \
+	for check in clocks gray_skew hold_buffers; do \
+	    STAGE=final $(BACKEND_ENV) $(PNR) scripts/check_$$check.tcl > $(CHECK_DIR)/$$check.log 2>&1 || failed=1; \
+	    grep -E '^(FIGURE|FAIL)' $(CHECK_DIR)/$$check.log || { echo "FAIL check_$$check printed no figure"; failed=1; }; \
+	done; \
+	python3 scripts/check_slvt.py $(FINAL_DEF) > $(CHECK_DIR)/slvt.log 2>&1 || failed=1; \
+	grep -E '^(FIGURE|FAIL)' $(CHECK_DIR)/slvt.log || failed=1; \
+	python3 scripts/check_utilization.py $(FINAL_DEF) > $(CHECK_DIR)/utilization.log 2>&1 || failed=1; \
+	grep -E '^(FIGURE|FAIL)' $(CHECK_DIR)/utilization.log || failed=1; \
+	exit $$failed
+
+# The back-end stages take their thread count from here, not from the front end's.
+$(BUILD)/cts/inputs.sha $(CTS_DEF) $(BUILD)/route/inputs.sha $(ROUTE_DEF) $(BUILD)/eco/inputs.sha $(ECO_DEF) \
+$(FINAL_DIR)/inputs.sha $(FINAL_DEF) $(FINAL_DIR)/views/inputs.sha $(VIEWS) checks: private PNR_THREADS := $(BACKEND_THREADS)
+
 # EQUIVALENCE of the placed netlist with the RTL, in functional mode
 EQ_DIR := $(BUILD)/eq
 
@@ -118,16 +209,19 @@ equivalence: $(EQ_DIR)/in/ref.v
 # TESTBENCH
 TEST_DIR := $(BUILD)/test
 
+# The RTL instantiates a few kit cells by hand (clock gate, reset flops, clock mux).
+KIT_CELL_MODELS := $(foreach group,AO INVBUF SEQ SIMPLE OA,$(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_*.v))
+
 $(TEST_DIR)/V$(BENCH_TOP): design.json $(RTL) $(MODELS) $(BENCH_FILES)
 	@test -n "$(BENCH_FILES)" || { echo "design.json names no testbench files"; exit 1; }
 	$(SIM) $(SIM_FLAGS) --top-module $(BENCH_TOP) -Mdir $(TEST_DIR) -o V$(BENCH_TOP) \
-	    $(BENCH_INC) $(RTL) $(MODELS) $(BENCH_FILES) > $(TEST_DIR).log 2>&1 || { tail -40 $(TEST_DIR).log; exit 1; }
+	    $(BENCH_INC) $(RTL) $(MODELS) $(addprefix -v ,$(KIT_CELL_MODELS)) $(BENCH_FILES) > $(TEST_DIR).log 2>&1 || { tail -40 $(TEST_DIR).log; exit 1; }
 
 test: $(TEST_DIR)/V$(BENCH_TOP)
-	@failed=0; IFS='|'; for run in $(RUNS); do \
+	@failed=0; runs='$(RUNS)'; IFS='|'; for run in $$runs; do \
 	    name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
 	    unset IFS; $(TEST_DIR)/V$(BENCH_TOP) $(SIM_RUN_FLAGS) $$run +period_ns=$(PERIOD_NS) > $(TEST_DIR)/$$name.log 2>&1; \
-	    if [ "$$(tail -n 1 $(TEST_DIR)/$$name.log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(TEST_DIR)/$$name.log; then \
+	    if [ "$$(grep -v '^- ' $(TEST_DIR)/$$name.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(TEST_DIR)/$$name.log; then \
 	        echo "PASS $$name"; else echo "FAIL $$name"; tail -5 $(TEST_DIR)/$$name.log; failed=1; fi; \
 	    IFS='|'; done; exit $$failed
 
@@ -139,6 +233,7 @@ signoff: $(SYNTH_NETLIST) $(PLACE_DEF)
 	signoff run $(CONFIG)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/eq $(BUILD)/test $(BUILD)/signoff
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco \
+	    $(FINAL_DIR) $(CHECK_DIR) $(BUILD)/eq $(BUILD)/test $(BUILD)/signoff
 
 FORCE:

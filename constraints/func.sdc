@@ -17,6 +17,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The neighbours register our outputs behind their own wires, and their budgets assume an edge
+# as sharp as an internal net's. Without a limit, repair left a port at 240 ps at SS.
+set_max_transition 100 [all_outputs]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -1,11 +1,25 @@
 source [file dirname [info script]]/scenes.tcl
 
-read_stage route $design.eco
+read_stage eco
 file mkdir $build/final
 read_modes
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_modes
+
+# The V4 blockages over the macro pin columns were for the router alone.
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "V4"} {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+
+# FILL
+# Plain fillers only: decap cells laid after routing can break spacing to
+# the wires above them. A gap takes the flavor of its neighbours, so every
+# flavor is offered.
+filler_placement {FILLER*_ASAP7_75t_*}
+global_connect
 
 # CHECKS
 check_placement

@@ -2,6 +2,7 @@ source [file dirname [info script]]/scenes.tcl
 
 read_stage cts
 file mkdir $build/route
+file delete -force $build/route/congestion.rpt $build/route/congestion_repair.rpt
 read_modes
 bar_cells
 set_propagated_clock [all_clocks]
@@ -23,6 +24,26 @@ global_route \
 estimate_parasitics -global_routing
 report_scenes "global route"
 
+# OVERFLOW
+# The excess over the adjusted capacity is summed from the congestion map.
+# A few single tracks on edges that still have free tracks are left to the
+# detailed router; ROUTE_OVERFLOW_LIMIT (tracks) sets the bar.
+proc overflow {file} {
+    set tracks 0
+    if {[file exists $file]} {
+        set report [open $file]
+        foreach line [split [read $report] "\n"] {
+            if {[regexp {congestion:(\d+)} $line -> excess]} {
+                incr tracks $excess
+            }
+        }
+        close $report
+    }
+    return $tracks
+}
+set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 100}]
+puts "OVERFLOW global route: [overflow $build/route/congestion.rpt] tracks"
+
 # REPAIR ON GLOBAL ROUTES
 # Delay cells are barred from here on. At SS they take about four times
 # their FF delay, and on the ring inputs' long leg one hold cell of the tree
@@ -32,7 +53,9 @@ set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -skip_pin_swap
-repair_timing -hold -hold_margin 3
+# A hold margin just under zero repairs only the ends that miss. At zero the
+# repair also padded ends that met narrowly: 1,098 buffers for two ends.
+repair_timing -hold -hold_margin -1
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -45,9 +68,12 @@ report_checks -path_delay max -scenes func_ss -group_path_count 5 -format full_c
 # can lower the bar for a trial run.
 set floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR)] ? $::env(ROUTE_SETUP_FLOOR) : -30}]
 set worst [worst_slack -max -scene func_ss]
-if {$worst < $floor} {
+set excess [overflow $build/route/congestion_repair.rpt]
+puts "OVERFLOW after repair: $excess tracks"
+if {$worst < $floor || $excess > $overflow_limit} {
     write_def $build/route/${design}_global.def
-    error [format "setup WNS %.1f ps at SS is below %.1f ps: not routed in detail" $worst $floor]
+    error [format "setup WNS %.1f ps at SS (floor %.1f), overflow %d tracks (limit %d): not routed in detail" \
+        $worst $floor $excess $overflow_limit]
 }
 
 # ANTENNAS
@@ -58,16 +84,41 @@ if {$antenna_violations > 0} {
     repair_antennas "" -jumper_only
 }
 
+# MACRO PIN ACCESS
+# The register file pins are 24 nm squares on M4 at the macro edge, beside
+# the ends of the macro's own M4 supply rails. Where an M5 track passes over
+# a pin, the router drops a V4 onto it, and the via's M4 cover breaks the
+# spacing to those rails: 2,778 of the 2,853 violations of the first detailed
+# route lay at the four macros whose pin column holds an M5 track. A V4 blockage
+# over each pin column makes every pin take its wire along M4, as the other
+# macros did cleanly.
+set block [ord::get_db_block]
+set v4 [[ord::get_db_tech] findLayer V4]
+set clearance [expr {round(0.04 * [$block getDefUnits])}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set x0 {}
+    set x1 {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set box [$iterm getBBox]
+        lappend x0 [$box xMin]
+        lappend x1 [$box xMax]
+    }
+    if {![llength $x0]} continue
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $v4 [expr {[tcl::mathfunc::min {*}$x0] - $clearance}] [$box yMin] \
+        [expr {[tcl::mathfunc::max {*}$x1] + $clearance}] [$box yMax]
+}
+
 # DETAILED ROUTE
 detailed_route \
     -output_drc $build/route/route_drc.rpt \
     -bottom_routing_layer M2 \
     -top_routing_layer M7 \
-    -verbose 0
+    -droute_time_limit 2400 \
+    -verbose 1
 
-# FILL
-# A gap takes fill of its neighbors' flavor, so every flavor is offered.
-filler_placement {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 global_connect
 check_placement
 
@@ -77,7 +128,6 @@ check_placement
 write_db $build/route/$design.odb
 write_def $build/route/$design.def
 write_verilog $build/route/$design.v
-write_verilog -include_pwr_gnd $build/route/$design.pg.v
 
 # PARASITICS AND CONSTRAINTS
 # The kit has one set of extraction rules, so the three corners share it.

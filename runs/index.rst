@@ -54,8 +54,48 @@ the typical-only SRAM views are estimates.
      - 86 tracks, 0.6% of the die over 100%
      - not run
      - 73,552 cells, 11,631 um2 of standard cells, 89,230 instances
+   * - `cts_q32`_
+     - working tree after ec148d0
+     - clock trees, setup and hold repair
+     - +2.6 (worst of both, placement parasitics)
+     - 0
+     - met at SS, TT and FF in both modes, worst +7.3 ps, 4,428 hold cells
+     - not routed
+     - not run
+     - 99,406 instances
+   * - `route_q32`_
+     - working tree after ec148d0
+     - detailed route, extracted
+     - +56.4 / +30.4
+     - 0
+     - met at SS, TT and FF in both modes, worst +2.2 ps
+     - 76 tracks on 75 edges, all with free tracks
+     - 0
+     - 99,424 instances
+   * - `place_bank_flags`_
+     - 2a69bc8
+     - detailed placement
+     - +127.5 / +86.4
+     - 0
+     - not run
+     - 108 tracks, 1.8% of the die over 100%
+     - not run
+     - 75,732 cells, about 11,850 um2 of standard cells, 93,802 instances
+   * - `signoff_q32`_
+     - working tree after ec148d0
+     - ECO, finish, sign-off slack and electrical
+     - +29.6 (worst of both, sign-off extraction)
+     - 0
+     - one scan hop misses at FF by 0.27 ps; 4,432 hold cells, 1.99% of cell area
+     - as route_q32
+     - 0 router markers; 6 slew pins over at SS
+     - 99,438 instances, 62.0% utilization
 
 .. _synth_q48: synth_q48.rst
 .. _place_chain_order: place_chain_order.rst
 .. _place_q48: place_q48.rst
 .. _place_q32: place_q32.rst
+.. _cts_q32: cts_q32.rst
+.. _route_q32: route_q32.rst
+.. _signoff_q32: signoff_q32.rst
+.. _place_bank_flags: place_bank_flags.rst
