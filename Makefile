@@ -229,7 +229,7 @@ test: $(TEST_DIR)/V$(BENCH_TOP)
 -include model/murphi/model.mk
 
 # SIGN-OFF
-signoff: $(SYNTH_NETLIST) $(PLACE_DEF)
+signoff: finish views checks
 	signoff run $(CONFIG)
 
 clean:

@@ -73,7 +73,7 @@ the typical-only SRAM views are estimates.
      - 0
      - 99,424 instances
    * - `place_bank_flags`_
-     - 2a69bc8
+     - 7f79a33
      - detailed placement
      - +127.5 / +86.4
      - 0

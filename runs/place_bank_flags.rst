@@ -10,8 +10,9 @@ state's next values, so the decode and the select leave the loop. A trial placem
 measured the key-to-ready path at 19 cells and 962.5 ps and the ready-to-ready path at 15 cells
 and 939.8 ps.
 
-This record is the placement of commit 2a69bc8 by ``make place``. Synthesis gave 75,732 cells
-(17,702 um2 with the macros, about 11,850 um2 of standard cells), 1.8% of them SLVT. The die is
+This record is the placement by ``make place`` of commit 7f79a33, whose RTL is that of 2a69bc8.
+Synthesis gave 75,732 cells (17,702 um2 with the macros, about 11,850 um2 of standard cells),
+1.8% of them SLVT. The die is
 229.2 x 152.8 um for 52% starting utilization, with a south band of 77.8 um and a north band of
 5.7 um. Detailed placement ended at 59.7% with 93,802 instances, 32 chains of 678 to 679 flops and
 24 lockup latches, and the placement checks passed in both modes.
