@@ -185,8 +185,12 @@ timing repair may use SLVT in the loop cone where slack needs it.
 
 The loop depends on these rules, each of which keeps work out of the cycle:
 
-* each entry's ready bit is registered and computed from registered bank flags (may activate,
-  may read, may write, may precharge), which come from the counters' next state;
+* each entry's ready bit is registered and computed from the entry's own copy of its bank's
+  flags: two flops per entry (the column flag for its op, and the miss flag for ACT or PRE),
+  loaded every cycle from the bank state's next values and at allocation from the new key's
+  bank, so neither the bank-index decode nor a 64-way flag select is in the loop;
+* the rival terms of the age comparison read registered copies of the ready bits, one copy for
+  every eight entries, so that no flop drives a whole row of the comparison;
 * the bank counters reload from the issue register one cycle after the pick, so the counter
   logic is not in the loop;
 * the pick itself clears, in the same cycle, the ready bits of every entry to the picked bank
@@ -218,10 +222,14 @@ loaded in the cycle after allocation and drops by one for every matching column 
 its subchannel, taken from the issue register. A younger conflicting entry can never issue first,
 so the count cannot miss one.
 
-An entry older than age_limit blocks column commands and ACTs of younger entries to its bank.
-Once it is issuable, or while a SEND has waited as long, it also blocks younger column commands
-of its subchannel and younger precharges of its bank until it issues, so a row-hit stream to
-other banks cannot hold the data bus. An aged entry therefore waits at most age_limit plus
+An entry older than age_limit blocks column commands, ACTs and PREs of younger entries to its
+bank. Younger means later in arrival order, taken from the age matrix, whether or not the younger
+entry has aged too: otherwise the row hits behind an aged entry age in turn and escape the block.
+A pending row hit blocks PREs to its bank, except the PRE of an aged entry that is older than the
+row hit. Once an aged entry has its credit, read ID and buffer slot, or while a SEND has waited as
+long, it also blocks younger column commands of its subchannel until it issues, so a row-hit
+stream to other banks cannot hold the data bus. The block bits are registered, so a block can act
+up to two cycles late, which only delays younger entries. An aged entry therefore waits at most age_limit plus
 t_rtp or t_wr, t_rp and t_rcd, and the column slots that its data burst needs.
 
 Read-ready to SEND
@@ -319,7 +327,10 @@ registers. A valid bit, pointer or count always guards it.
 
 Entry is ordered. A domain's synchronized reset first raises a request to the domains whose ports
 lead into it. They close those ports and acknowledge, and only then is the logic behind them
-reset, so no port accepts a transfer into logic in reset. Both halves of a crossing clear
+reset, so no port accepts a transfer into logic in reset. For a channel reset the ck_ctl logic
+resets about five ck_ctl cycles after the pin, once the ck_mesh acknowledge is back, so ck_mesh
+must run during a channel reset. The DFI stage alone is reset straight from the synchronized pin
+and goes idle three ck_ctl edges after it, because it takes no transfer from the host. Both halves of a crossing clear
 together, driven by the side that stays running.
 
 rst_ctl_n alone (channel reset)
