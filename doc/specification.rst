@@ -576,7 +576,8 @@ workload         row-hit read stream on both subchannels over all eight bank gro
 streams          row-hit write stream over all eight bank groups of both subchannels, prints
                  ``FIGURE rowhit_write_lines_per_kcycle N`` (goal 1000); row hits alternating two bank
                  groups; ACTs to alternating groups; back-to-back hits and misses to one bank of each
-                 subchannel
+                 subchannel; row misses on every bank, each command checked against its earliest legal
+                 cycle, with even and odd values of t_rcd, t_rp, t_ras, t_rtp and t_wr
 onegroup         read and write streams held to one bank group of A and of B, against the interface
                  document's one-group figures (``onegroup_read_lines_per_kcycle``,
                  ``onegroup_write_lines_per_kcycle``)
@@ -600,7 +601,8 @@ host_reset       rst_mesh_n with the queue full and 32 read IDs outstanding, tag
                  command accepted in the first cycle after the reset
 config           register defaults and an unused address; LOAD of new latencies and timing under a read
                  stream; rst_cfg_n in mid-request and mid-traffic, staged registers back to defaults and
-                 channel enable kept
+                 channel enable kept; every timing field at 3 (t_rrd_s at 2) under same-group streams
+                 and row misses
 random           every op over eight bank groups with refresh, host idles and ready drops (``+seed=2``)
 ================ =========================================================================================
 

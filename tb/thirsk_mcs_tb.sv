@@ -727,6 +727,127 @@ module thirsk_mcs_tb;
     accepted = u_scoreboard.model.outstanding.exists(tag) ? u_scoreboard.model.outstanding[tag].accepted : $realtime;
   endtask
 
+  // PIN RECORD FOR EXACT SPACING
+  typedef struct packed {
+    int          cycle;
+    dfi_kind_t   kind;
+    logic [2:0]  group;
+    logic [1:0]  bank;
+  } pin_event_t;
+
+  bit         record_on;
+  pin_event_t recorded_a [$];
+  pin_event_t recorded_b [$];
+
+  initial record_on = 0;
+
+  always @(posedge ck_ctl) begin
+    dfi_command_t command;
+    pin_event_t entry;
+    if (record_on) begin
+      for (int subchannel = 0; subchannel < 2; subchannel++) begin
+        command = decode_command(subchannel ? address_b : address_a, subchannel ? select_b : select_a);
+        if (command.kind != DFI_NONE) begin
+          entry.cycle = ctl_cycle;
+          entry.kind = command.kind;
+          entry.group = command.group;
+          entry.bank = command.bank;
+          if (subchannel) recorded_b.push_back(entry);
+          else recorded_a.push_back(entry);
+        end
+      end
+    end
+  end
+
+  function automatic int larger(input int first, input int second);
+    return (first > second) ? first : second;
+  endfunction
+
+  // Column commands of A go in even cycles and those of B in odd ones, so the earliest slot is rounded up.
+  function automatic int column_cycle(input int subchannel, input int earliest);
+    int parity;
+    parity = subchannel ? u_checker_b.column_parity : u_checker_a.column_parity;
+    if (parity >= 0 && earliest % 2 != parity) return earliest + 1;
+    return earliest;
+  endfunction
+
+  // The picker places PRE and ACT one cycle after their earliest legal cycle, and a column command may
+  // lose one slot of its parity. Anything later is a lost cycle.
+  localparam int ROW_SLACK = 1;
+  localparam int COLUMN_SLACK = 2;
+  int lag [8];
+
+  // ACT RD PRE ACT WR PRE ACT RD on one bank, never early and at most one step late
+  task automatic check_bank_sequence(input int subchannel, input int group, input int bank, input timing_t value, input bit strict);
+    pin_event_t events [$];
+    pin_event_t source [$];
+    dfi_kind_t  pattern [8];
+    int         expected;
+    int         slack;
+    int         at [8];
+    string      where;
+    source = subchannel ? recorded_b : recorded_a;
+    foreach (source[index]) begin
+      if (source[index].group == group && source[index].bank == bank &&
+          source[index].kind inside {DFI_ACT, DFI_RD, DFI_WR, DFI_PREPB}) begin
+        events.push_back(source[index]);
+      end
+    end
+    while (events.size() > 8) void'(events.pop_front());
+    where = $sformatf("subchannel %s BG%0d B%0d", subchannel ? "B" : "A", group, bank);
+    pattern = '{DFI_ACT, DFI_RD, DFI_PREPB, DFI_ACT, DFI_WR, DFI_PREPB, DFI_ACT, DFI_RD};
+    if (events.size() != 8) begin
+      fail($sformatf("EXACT %s: %0d bank commands recorded, 8 expected", where, events.size()));
+      return;
+    end
+    for (int step = 0; step < 8; step++) begin
+      at[step] = events[step].cycle;
+      if (events[step].kind != pattern[step]) begin
+        fail($sformatf("EXACT %s: command %0d is %s, %s expected", where, step, kind_name(events[step].kind), kind_name(pattern[step])));
+        return;
+      end
+    end
+
+    for (int step = 1; step < 8; step++) begin
+      case (step)
+        1: expected = column_cycle(subchannel, at[0] + value.t_rcd);
+        2: expected = larger(at[0] + value.t_ras, at[1] + value.t_rtp);
+        3: expected = at[2] + value.t_rp;
+        4: expected = column_cycle(subchannel, larger(at[3] + value.t_rcd, at[1] + value.t_rtw));
+        5: expected = larger(at[3] + value.t_ras, at[4] + value.t_wr);
+        6: expected = at[5] + value.t_rp;
+        default: expected = column_cycle(subchannel, larger(at[6] + value.t_rcd, at[4] + larger(value.t_wtr_l, value.t_wtr_s)));
+      endcase
+      lag[step] = larger(lag[step], at[step] - expected);
+      slack = (pattern[step] inside {DFI_RD, DFI_WR}) ? COLUMN_SLACK : ROW_SLACK;
+      if (at[step] < expected || (strict && at[step] > expected + slack)) begin
+        fail($sformatf("EXACT %s: %s %0d cycles after the ACT, earliest legal is %0d",
+                       where, kind_name(pattern[step]), at[step] - at[0], expected - at[0]));
+      end
+    end
+  endtask
+
+  // Row misses on one bank of each subchannel at a time, with nothing else queued
+  task automatic exact_timing(input timing_t value, input int stride, input int row_base, input bit strict);
+    load(value);
+    for (int step = 0; step < 8; step++) lag[step] = -100;
+    for (int index = 0; index < 32; index += stride) begin
+      recorded_a.delete();
+      recorded_b.delete();
+      record_on = 1;
+      for (int subchannel = 0; subchannel < 2; subchannel++) begin
+        send(OP_RD, subchannel, index / 4, index % 4, row_base, 1);
+        send(OP_WR, subchannel, index / 4, index % 4, row_base + 1, 2);
+        send(OP_RD, subchannel, index / 4, index % 4, row_base + 2, 3);
+      end
+      wait_idle(3000);
+      record_on = 0;
+      for (int subchannel = 0; subchannel < 2; subchannel++) check_bank_sequence(subchannel, index / 4, index % 4, value, strict);
+    end
+    $display("BENCH row-miss lags (t_rcd %0d t_rp %0d t_ras %0d t_rtp %0d t_wr %0d): %0d %0d %0d %0d %0d %0d %0d", value.t_rcd, value.t_rp,
+             value.t_ras, value.t_rtp, value.t_wr, lag[1], lag[2], lag[3], lag[4], lag[5], lag[6], lag[7]);
+  endtask
+
   task automatic random_traffic(input int count, input int groups, input int rows, input int columns, input int row_base);
     for (int index = 0; index < count; index++) begin
       send($urandom_range(3), $urandom_range(1), $urandom_range(groups - 1), $urandom_range(1),
@@ -775,6 +896,8 @@ module thirsk_mcs_tb;
 
   // STREAMS: writes over all groups, group alternation and one bank back to back
   task automatic test_streams();
+    timing_t value;
+    int even_lag;
     initialize(0, default_timing());
     open_rows(0, 200);
     for (int index = 0; index < 1600; index++) begin
@@ -793,6 +916,33 @@ module thirsk_mcs_tb;
     for (int index = 0; index < 60; index++) send($urandom_range(1), 0, 3, 2, 500 + $urandom_range(2), $urandom_range(3));
     for (int index = 0; index < 60; index++) send($urandom_range(1), 1, 5, 1, 500 + $urandom_range(2), $urandom_range(3));
     wait_idle(6000);
+
+    // row misses at their earliest cycles, every bank, then even and odd field values
+    exact_timing(default_timing(), 1, 5000, 1);
+    value = default_timing();
+    value.t_rcd = 13;
+    value.t_rp = 16;
+    value.t_ras = 19;
+    value.t_rtp = 8;
+    value.t_wr = 22;
+    exact_timing(value, 5, 5010, 1);
+    even_lag = lag[2];
+    value.t_rcd = 15;
+    value.t_rp = 11;
+    value.t_ras = 17;
+    value.t_rtp = 9;
+    value.t_wr = 17;
+    exact_timing(value, 5, 5020, 1);
+
+    // With t_rtp binding in both sets, an even and an odd value must leave the PRE equally late.
+    if (lag[2] != even_lag) fail($sformatf("PRE after RD lags %0d cycles with t_rtp 8 and %0d with t_rtp 9", even_lag, lag[2]));
+    value.t_rcd = 10;
+    value.t_rp = 19;
+    value.t_ras = 37;
+    value.t_rtp = 6;
+    value.t_wr = 11;
+    exact_timing(value, 5, 5030, 1);
+    load(default_timing());
   endtask
 
   // ONE GROUP: row-hit streams held to one bank group of A and of B
@@ -983,6 +1133,7 @@ module thirsk_mcs_tb;
 
   // CHANNEL RESET: owed lines, full queue, stopped clock
   task automatic test_channel_reset();
+    timing_t value;
     logic [15:0] tag;
     realtime accepted;
     int earlier;
@@ -1003,6 +1154,14 @@ module thirsk_mcs_tb;
     send(OP_WR, 0, 1, 1, 50, 7);
     send(OP_RD, 0, 1, 1, 50, 7);
     wait_idle(10000);
+
+    // Staged values written without LOAD must reach the working copy through the reload after the reset.
+    value = default_timing();
+    value.read_latency = 16;
+    value.send_latency = 15;
+    value.t_ccd_l = 6;
+    write_register(REG_LATENCY, register_word(value, REG_LATENCY));
+    write_register(REG_TIMING1, register_word(value, REG_TIMING1));
 
     // mid-traffic with the queue full
     fill_queue();
@@ -1159,19 +1318,70 @@ module thirsk_mcs_tb;
     load(default_timing());
     random_traffic(200, 4, 2, 4, 960);
     wait_idle(20000);
+    small_values();
+  endtask
+
+  // SMALL VALUES: every timing field at 3 (t_rrd_s at its floor of 2), one bank group per subchannel
+  task automatic small_values();
+    timing_t value;
+    logic [1:0] op;
+    value = default_timing();
+    value.t_rcd = 3;
+    value.t_rp = 3;
+    value.t_ras = 3;
+    value.t_rtp = 3;
+    value.t_wr = 3;
+    value.t_ccd_l = 3;
+    value.t_ccd_l_wr = 3;
+    value.t_rrd_s = 2;
+    value.t_rrd_l = 3;
+    value.t_faw = 3;
+    value.t_wtr_s = 3;
+    value.t_wtr_l = 3;
+    value.t_rtw = 3;
+    value.t_rfc = 3;
+    exact_timing(value, 3, 4100, 0);
+
+    // same-group row hits
+    for (int index = 0; index < 160; index++) send(OP_RD, index % 2, 6, (index / 2) % 4, 4200 + (index / 2) % 4, index % 127);
+    wait_idle(6000);
+    for (int index = 0; index < 160; index++) send(OP_WR, index % 2, 6, (index / 2) % 4, 4200 + (index / 2) % 4, index % 127);
+    wait_idle(6000);
+
+    // turnarounds and row misses in two groups
+    // Reads take even columns and writes odd ones, because with t_wtr at 3 a read of the line just written
+    // would reach the DIMM before the write data.
+    for (int index = 0; index < 240; index++) begin
+      op = $urandom_range(1);
+      send(op, $urandom_range(1), 6 + $urandom_range(1), $urandom_range(1), 4300 + $urandom_range(2), 2 * $urandom_range(3) + op);
+    end
+    wait_idle(10000);
+    load(default_timing());
   endtask
 
   // RANDOM: every op over a wide set of addresses, refresh on
   task automatic test_random();
     timing_t value;
+    int start;
+    int first_a;
+    int first_b;
+    int limit;
     value = default_timing();
     value.t_refi = 700;
     value.t_rfc = 120;
     initialize(1, value);
+    start = ctl_cycle;
+    first_a = u_checker_a.refreshes;
+    first_b = u_checker_b.refreshes;
     u_sink.drop_percent = 10;
     u_source.idle_percent = 10;
     random_traffic(1000, 8, 4, 16, 3000);
     wait_idle(40000);
+
+    // one REFab per t_refi, give or take one postponed across the window edges
+    limit = (ctl_cycle - start) / value.t_refi + 2;
+    $display("BENCH REFab A %0d B %0d in %0d cycles (at most %0d)", u_checker_a.refreshes - first_a, u_checker_b.refreshes - first_b, ctl_cycle - start, limit);
+    if (u_checker_a.refreshes - first_a > limit || u_checker_b.refreshes - first_b > limit) fail("REFab issued more often than once per t_refi");
   endtask
 
   task automatic run_test();
