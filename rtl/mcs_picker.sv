@@ -311,6 +311,14 @@ module mcs_picker
     end
   end
 
+  // The pair bits of a new entry are written at its allocation edge, so its
+  // miss block for the next cycle is taken from the allocation compare
+  // instead. The column block needs none, because alloc_last holds the
+  // entry's column commands for that cycle.
+  logic alloc_miss_block;
+
+  assign alloc_miss_block = |((new_sub_match & new_bank_match & aged_rdimm) | (new_bank_match & hit_source));
+
   for (genvar i = 0; i < N; i++) begin : g_age_block
     logic [N-1:0] older_column;
     logic [N-1:0] bank_column;
@@ -334,7 +342,11 @@ module mcs_picker
         age_miss_block[i] <= 1'b0;
       end else begin
         age_column_block[i] <= |(older_column & (aged_source | (bank_column & aged_rdimm)));
-        age_miss_block[i] <= |((older_column & bank_column & aged_rdimm) | (hit_column & hit_source));
+        if (alloc[i]) begin
+          age_miss_block[i] <= alloc_miss_block;
+        end else begin
+          age_miss_block[i] <= |((older_column & bank_column & aged_rdimm) | (hit_column & hit_source));
+        end
       end
     end
   end
