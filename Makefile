@@ -214,6 +214,7 @@ KIT_CELL_MODELS := $(foreach group,AO INVBUF SEQ SIMPLE OA,$(wildcard $(FLOW_HOM
 
 $(TEST_DIR)/V$(BENCH_TOP): design.json $(RTL) $(MODELS) $(BENCH_FILES)
 	@test -n "$(BENCH_FILES)" || { echo "design.json names no testbench files"; exit 1; }
+	@mkdir -p $(TEST_DIR)
 	$(SIM) $(SIM_FLAGS) --top-module $(BENCH_TOP) -Mdir $(TEST_DIR) -o V$(BENCH_TOP) \
 	    $(BENCH_INC) $(RTL) $(MODELS) $(addprefix -v ,$(KIT_CELL_MODELS)) $(BENCH_FILES) > $(TEST_DIR).log 2>&1 || { tail -40 $(TEST_DIR).log; exit 1; }
 

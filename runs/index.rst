@@ -6,6 +6,8 @@ uncertainty (ideal clocks before the clock tree). Area is the synthesized cell c
 area, then the placed instance count (taps, ties and scan buffers included). Figures resting on
 the typical-only SRAM views are estimates.
 
+Testbench runs that decided something are recorded apart: `fourstate_bench`_.
+
 .. list-table::
    :header-rows: 1
 
@@ -90,6 +92,15 @@ the typical-only SRAM views are estimates.
      - as route_q32
      - 0 router markers; 6 slew pins over at SS
      - 99,438 instances, 62.0% utilization
+   * - `place_alloc_fix`_
+     - 27d6cc8
+     - detailed placement
+     - +33.1 / +64.6
+     - 0
+     - not run
+     - 238 tracks, 2.1% of the die over 100%
+     - not run
+     - 75,712 cells, 93,816 instances
 
 .. _synth_q48: synth_q48.rst
 .. _place_chain_order: place_chain_order.rst
@@ -99,3 +110,5 @@ the typical-only SRAM views are estimates.
 .. _route_q32: route_q32.rst
 .. _signoff_q32: signoff_q32.rst
 .. _place_bank_flags: place_bank_flags.rst
+.. _fourstate_bench: fourstate_bench.rst
+.. _place_alloc_fix: place_alloc_fix.rst

@@ -40,7 +40,6 @@ tracks on 108 edges with free tracks left, tightest 111% at (52.4, 17.1) um, 1.8
 100%. The clock trees and routing of this netlist were not run in this record; `route_q32`_ routed
 the netlist of commit a37d874.
 
-.. image:: placed.png
 
 .. _place_q32: place_q32.rst
 .. _route_q32: route_q32.rst
