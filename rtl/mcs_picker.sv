@@ -52,6 +52,38 @@ module mcs_picker
 
   localparam int N = QUEUE_ENTRIES;
 
+  // LOCAL COPY OF THE BANK FIELDS
+  // The ready bits read each entry's subchannel, DIMM, direction, group and
+  // bank from a copy of its own, written with the queue's key at allocation.
+  // The queue's key register also drives the pick mux, the allocation
+  // compare, the order counts and the bank-flag selects; through its buffer
+  // tree it was the start of the longest path into the ready bits (the
+  // placed path report in runs/place_alloc_fix.rst). Read only while the
+  // entry is valid, so no reset.
+  typedef struct packed {
+    logic       sub;
+    logic [2:0] group;
+    logic [1:0] bank;
+    logic [1:0] op;
+  } local_key_t;
+
+  local_key_t [N-1:0] local_key;
+
+  for (genvar i = 0; i < N; i++) begin : g_local_key
+    logic local_clk;
+
+    mcs_clock_gate u_local_gate (
+      .clk         (clk),
+      .enable      (alloc[i]),
+      .test_enable (scan_en),
+      .gated_clk   (local_clk)
+    );
+
+    always_ff @(posedge local_clk) begin
+      local_key[i] <= '{sub: alloc_key.sub, group: alloc_key.group, bank: alloc_key.bank, op: alloc_key.op};
+    end
+  end
+
   // ENTRY DECODE
   logic [N-1:0] sub;
   logic [N-1:0] persistent;
@@ -59,10 +91,10 @@ module mcs_picker
   logic [N-1:0] is_xread;
 
   for (genvar i = 0; i < N; i++) begin : g_decode
-    assign sub[i] = entry_key[i].sub;
-    assign persistent[i] = entry_key[i].op[1];
-    assign is_write[i] = entry_key[i].op[0];
-    assign is_xread[i] = (entry_key[i].op == OP_XREAD);
+    assign sub[i] = local_key[i].sub;
+    assign persistent[i] = local_key[i].op[1];
+    assign is_write[i] = local_key[i].op[0];
+    assign is_xread[i] = (local_key[i].op == OP_XREAD);
   end
 
   // PAIR MATRICES, WRITTEN ON ALLOCATION
@@ -263,8 +295,8 @@ module mcs_picker
 
     assign rdimm = !persistent[i];
     assign same_bank_last = last_valid[sub[i]]
-                         && (last_bank[sub[i]] == {entry_key[i].op[1], entry_key[i].group, entry_key[i].bank});
-    assign same_group_last = rdimm && (last_group[sub[i]] == entry_key[i].group);
+                         && (last_bank[sub[i]] == {local_key[i].op[1], local_key[i].group, local_key[i].bank});
+    assign same_group_last = rdimm && (last_group[sub[i]] == local_key[i].group);
     assign again_column[i] = same_bank_last
                           || (same_group_last && last_group_column[sub[i]])
                           || (rdimm && !is_write[i] && last_write[sub[i]])
@@ -421,7 +453,7 @@ module mcs_picker
     logic [5:0] bank_index;
     logic       column_ok;
 
-    assign bank_index = {entry_key[i].sub, entry_key[i].group, entry_key[i].bank};
+    assign bank_index = {local_key[i].sub, local_key[i].group, local_key[i].bank};
     assign column_ok = persistent[i] || (is_write[i] ? may_write[bank_index] : may_read[bank_index]);
 
     always_ff @(posedge clk) begin
@@ -451,7 +483,7 @@ module mcs_picker
     assign bus_block = age_column_block[i];
 
     assign base_column = entry_valid[i] && entry_row_hit[i] && bank_column_ok[i]
-                      && class_ok[sub[i]][entry_key[i].op]
+                      && class_ok[sub[i]][local_key[i].op]
                       && !column_block && !bus_block && !again_column[i];
     assign base_miss = entry_valid[i] && !entry_row_hit[i] && !persistent[i] && bank_miss_ok[i]
                     && miss_enable[sub[i]] && !miss_block && !again_miss[i];
