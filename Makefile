@@ -28,6 +28,8 @@ RUNS        := $(call json,"|".join(d["bench"]["plusargs"]))
 
 # CONTENT STAMPS
 # A stage reruns only when the content of its inputs or its command changes, never on dates alone.
+# The command text holds the tool settings of tools/tools.mk that a stage uses, so the include
+# itself is no input.
 # $(call stamp,INPUT FILES,COMMAND TEXT)
 define stamp
 	@mkdir -p $(@D)
@@ -37,7 +39,7 @@ endef
 
 # SYNTHESIS
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
-SYNTH_INPUTS  := design.json $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+SYNTH_INPUTS  := design.json $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT)
 
 $(BUILD)/synth/inputs.sha: $(SYNTH_INPUTS) FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_RUN) $(shell $(SYNTH_VERSION)))
@@ -52,7 +54,7 @@ synth: $(SYNTH_NETLIST)
 
 # FLOORPLAN
 FLOORPLAN_DB      := $(BUILD)/floorplan/$(TOP).odb
-FLOORPLAN_INPUTS   = $(SYNTH_NETLIST) $(FUNC_SDC) $(SHIFT_SDC) flow/floorplan.tcl flow/scenes.tcl tools/tools.mk
+FLOORPLAN_INPUTS   = $(SYNTH_NETLIST) $(FUNC_SDC) $(SHIFT_SDC) flow/floorplan.tcl flow/scenes.tcl
 
 $(BUILD)/floorplan/inputs.sha: $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),$(PNR) flow/floorplan.tcl)
@@ -66,7 +68,7 @@ floorplan: $(FLOORPLAN_DB)
 PLACE_DB      := $(BUILD)/place/$(TOP).odb
 PLACE_DEF     := $(BUILD)/place/$(TOP).def
 PLACE_NETLIST := $(BUILD)/place/$(TOP).v
-PLACE_INPUTS   = $(FLOORPLAN_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/place.tcl flow/scan.tcl flow/scenes.tcl tools/tools.mk
+PLACE_INPUTS   = $(FLOORPLAN_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/place.tcl flow/scan.tcl flow/scenes.tcl
 
 $(BUILD)/place/inputs.sha: $(PLACE_INPUTS) FORCE
 	$(call stamp,$(PLACE_INPUTS),$(PNR) flow/place.tcl)
@@ -104,7 +106,7 @@ early: $(PLACE_DEF)
 # Every back-end stage runs at one fixed thread count, so that a rerun repeats its result.
 BACKEND_THREADS := 8
 BACKEND_ENV      = BUILD=$(BUILD) SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC) THREADS=$(BACKEND_THREADS)
-BACKEND_COMMON   = $(FUNC_SDC) $(SHIFT_SDC) flow/scenes.tcl tools/tools.mk
+BACKEND_COMMON   = $(FUNC_SDC) $(SHIFT_SDC) flow/scenes.tcl
 
 # CLOCK TREES (port buffers, trees, setup and hold repair)
 CTS_DEF    := $(BUILD)/cts/$(TOP).def

@@ -100,7 +100,9 @@ foreach scene [get_scenes] {
 # took 241 of them as plain buffers, and one on the scan_mode leg to the
 # ck_cfg mux reached 480 ps of slew at SS.
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+free_scan_enable
 repair_design
+read_modes
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 
 # Setup repair reaches for SLVT first. Slack left over is given back to

@@ -14,15 +14,21 @@ read_spef $build/route/${design}_ss.spef
 report_scenes "routed"
 
 # SIGN-OFF MARGINS
-# The sign-off extracts the layout again and read hold about 2.5 ps worse
-# than this flow at FF, so the ECO aims 3 ps past hold. Slew is held to
-# 250 ps, well inside the library's 320 ps.
-set hold_margin 3
+# The sign-off extracts the layout again and read hold up to 3.5 ps worse
+# than this flow at FF (a scan hop at +3.2 ps here and -0.27 ps there), so
+# the ECO aims 5 ps past hold. Slew is held to 250 ps, well inside the
+# library's 320 ps.
+set hold_margin 5
 foreach mode [dict keys $mode_sdc] {
     set_mode $mode
     set_max_transition 250 [current_design]
 }
 set_mode func
+
+# The limits are judged with scan_en free, as sign-off reads them, and the
+# repair keeps it free: in the functional mode that only adds the shift hops
+# to hold, which the shift mode times anyway.
+free_scan_enable
 
 set failing 0
 foreach scene [get_scenes] {
@@ -48,6 +54,7 @@ if {$failing == 0 && $over_limits == 0} {
 }
 
 # SAVE
+read_modes
 write_db $build/eco/$design.odb
 write_def $build/eco/$design.def
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -51,7 +51,9 @@ puts "OVERFLOW global route: [overflow $build/route/congestion.rpt] tracks"
 # such cells up into buffers.
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 global_route -start_incremental
+free_scan_enable
 repair_design
+read_modes
 repair_timing -setup -setup_margin 5 -skip_pin_swap
 # A hold margin just under zero repairs only the ends that miss. At zero the
 # repair also padded ends that met narrowly: 1,098 buffers for two ends.

@@ -112,6 +112,17 @@ proc read_modes {} {
     set_mode func
 }
 
+# SCAN ENABLE FOR LIMIT REPAIR
+# Both modes hold scan_en constant, and the timer then leaves the slews of
+# the nets behind it out of its limit checks. Sign-off reads them, and found
+# one branch of the scan_en tree at 403 ps at SS. Limit repair therefore
+# runs with scan_en free in the functional mode, where it starts no timed
+# path. read_modes puts the constant back.
+proc free_scan_enable {} {
+    set_mode func
+    unset_case_analysis [get_ports scan_en]
+}
+
 # WIRE ESTIMATES
 # Clock wires are estimated on M5, where the tree is routed; the platform's
 # clock value (51 ohm/um) overstates insertion by about half.
