@@ -32,3 +32,15 @@ EQUIV_BOXES    = fakeregfile_64x64 fakeregfile_128x64
 
 # The reference has no scan_out, so the netlist's copy loses it as a port and keeps it as a wire.
 EQUIV_STRIP    = perl -0pe 's/\bscan_out\s*,\s*//; s/,\s*scan_out\s*\)/)/; s/\boutput\s*\[31:0\]\s*scan_out\s*;/wire [31:0] scan_out;/'
+
+# FOUR-STATE SIMULATION
+# words: top module, file list
+FOURSTATE_SIM     = poppy sim
+FOURSTATE_THREADS = 3
+FOURSTATE_SEED    = 1
+FOURSTATE_FLAGS   = --timescale 1ns/1ps --threads $(FOURSTATE_THREADS) --build-threads $(FOURSTATE_THREADS) --seed $(FOURSTATE_SEED)
+FOURSTATE_RUN     = $(FOURSTATE_SIM) $(FOURSTATE_FLAGS) --top $(1) -f $(2)
+FOURSTATE_VERSION = poppy --version
+
+# Gate-level runs take the kit's cell models without their specify blocks.
+NETSIM_RUN        = $(FOURSTATE_SIM) $(FOURSTATE_FLAGS) -nospecify --top $(1) -f $(2)
