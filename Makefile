@@ -231,6 +231,10 @@ test: $(TEST_DIR)/V$(BENCH_TOP)
 # PROTOCOL MODELS
 -include model/murphi/model.mk
 
+# OWN SIMULATIONS: scan shift through every chain, control outputs after reset, fixed latencies
+include scripts/scan_shift.mk
+include tb/fourstate/fourstate.mk
+
 # SIGN-OFF
 signoff: finish views checks
 	signoff run $(CONFIG)
