@@ -33,7 +33,12 @@ puts "Scan enable tree: $buffers buffers in $levels levels"
 global_connect
 
 # TIMING-DRIVEN PLACEMENT AND REPAIR
-global_placement -density $density -timing_driven -routability_driven -incremental
+# The picker's matrices ask for more wire than its share of the area gives.
+# Swelling cells towards a routing demand below the capacity (PLACE_RC_TARGET)
+# spreads them where the global routes are crowded.
+set rc_target [expr {[info exists ::env(PLACE_RC_TARGET)] ? $::env(PLACE_RC_TARGET) : 0.8}]
+global_placement -density $density -timing_driven -routability_driven -incremental \
+  -routability_target_rc_metric $rc_target
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0
