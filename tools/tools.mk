@@ -44,3 +44,5 @@ FOURSTATE_VERSION = poppy --version
 
 # Gate-level runs take the kit's cell models without their specify blocks.
 NETSIM_RUN        = $(FOURSTATE_SIM) $(FOURSTATE_FLAGS) -nospecify --top $(1) -f $(2)
+# A netlist's registers start from random values instead of X, as behind a real power-up.
+NETSIM_START      = --two-state=random:$(FOURSTATE_SEED) --two-state-module $(1)
