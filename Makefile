@@ -234,6 +234,7 @@ test: $(TEST_DIR)/V$(BENCH_TOP)
 # OWN SIMULATIONS: scan shift through every chain, control outputs after reset, fixed latencies
 include scripts/scan_shift.mk
 include tb/fourstate/fourstate.mk
+include tb/latency/latency.mk
 
 # SIGN-OFF
 signoff: finish views checks

@@ -364,7 +364,8 @@ scan_out    out   32     chain outputs
 =========== ===== ====== ==================================================
 
 In functional mode scan_mode and scan_en are 0. The chains are stitched after placement, so the
-RTL drives scan_out low.
+RTL drives scan_out low, while in the netlist scan_out carries the last flop of each chain. Its
+value in functional mode has no meaning, and the testbench does not check it.
 
 Where requests meet
 -------------------

@@ -251,8 +251,10 @@ Cycle Action
 
 The send-ready flag is computed in the cycle before the claim from the slot map, the read-return
 and FIFO space and the picks of that cycle, so a pick that would collide with the SEND clears it.
-The bound therefore has two cycles of margin. The ready count never exceeds 32, one for each read
-ID.
+The testbench measures 4 cycles at worst (``persistent``, 24 XREADs without contention, in RTL
+and on the routed netlist), one more than the table, so the bound keeps one cycle of margin. The
+case that takes the fourth cycle has not been traced. The ready count never exceeds 32, one for
+each read ID.
 
 Memories
 --------
@@ -576,8 +578,9 @@ workload         row-hit read stream on both subchannels over all eight bank gro
 streams          row-hit write stream over all eight bank groups of both subchannels, prints
                  ``FIGURE rowhit_write_lines_per_kcycle N`` (goal 1000); row hits alternating two bank
                  groups; ACTs to alternating groups; back-to-back hits and misses to one bank of each
-                 subchannel; row misses on every bank, each command checked against its earliest legal
-                 cycle, with even and odd values of t_rcd, t_rp, t_ras, t_rtp and t_wr
+                 subchannel, over which it prints ``FIGURE pick_to_pick_cycles N`` (goal 1); row misses on
+                 every bank, each command checked against its earliest legal cycle, with even and odd
+                 values of t_rcd, t_rp, t_ras, t_rtp and t_wr
 onegroup         read and write streams held to one bank group of A and of B, against the interface
                  document's one-group figures (``onegroup_read_lines_per_kcycle``,
                  ``onegroup_write_lines_per_kcycle``)
@@ -606,9 +609,37 @@ config           register defaults and an unused address; LOAD of new latencies 
 random           every op over eight bank groups with refresh, host idles and ready drops (``+seed=2``)
 ================ =========================================================================================
 
-The exit criteria ask for both fixed latencies in simulation of the routed netlist: read-ready to
-SEND from ``persistent``, and back-to-back commands to one bank from ``streams``. The flow has not
-reached a routed netlist yet, so this has not been run.
+Latency figures
+~~~~~~~~~~~~~~~
+
+Both fixed latencies are measured at the DFI pins, so the same two runs serve the RTL and the
+netlist:
+
+============================ ========== ===== ==========================================================
+Figure                       Run        Limit Measured as
+============================ ========== ===== ==========================================================
+``ready_to_send_cycles``     persistent 5     worst count of ck_ctl cycles from the edge that captures
+                                              dfi_x_read_ready to the edge at which SEND is at the pins,
+                                              over read-ready pulses without contention
+``pick_to_pick_cycles``      streams    1     fewest ck_ctl cycles between two queue commands (ACT, PRE,
+                                              RD, WR, XREAD, XWRITE) at the pins of one subchannel, while
+                                              row hits to two bank groups, row misses to other banks and
+                                              back-to-back commands to one bank are queued
+============================ ========== ===== ==========================================================
+
+We take the pick loop from the pins because every queue command reaches them exactly three cycles
+after its pick, so the spacing at the pins is the spacing of the picks. A spacing of 1 shows a
+pick in the cycle right after another pick of its subchannel, and the DDR5 checker shows that such
+a pick never takes a command that the first pick's bank update has made illegal (a second column
+command inside t_ccd_s, or a command to the same bank inside t_rcd, t_rp or t_ras). A loop that
+needed two cycles would have to space its picks two apart or break one of those rules.
+
+``make latency`` runs the testbench in the four-state simulator on a netlist (``LATENCY_NETLIST``,
+by default the routed one in build/final) with the kit's cell models and the macro models, from
+random register values, and runs ``persistent`` and ``streams`` side by side. It passes only if
+both runs end with BENCH PASS and print both figures within their limits. On the routed netlist
+of the present RTL both runs pass with the same figures as the RTL (4 and 1), in about 4 and 12
+minutes. The same check built with Verilator took 24 minutes to compile.
 
 Sign-off
 --------
@@ -626,9 +657,20 @@ project's own scripts on the final layout:
 * hold buffers by cause (``scripts/check_hold_buffers.tcl``);
 * SLVT share of cells and utilization (``scripts/check_slvt.py``, ``scripts/check_utilization.py``).
 
-The placement stage reports the pick-loop path. The scan shift simulation through every chain
-and the short four-state simulation in which no control output is unknown after reset are not
-written yet. Flat timing across a hierarchy does not apply, because the block is one level.
+The placement stage reports the pick-loop path. Three more own checks are simulations:
+
+* ``make scan-shift`` traces every chain of a netlist from its scan_out back to its scan_in
+  (length and inversion parity), then shifts a walking one and its complement through all 32
+  chains at once in the four-state simulator, and compares each output at its chain's length;
+* ``make fourstate`` runs the RTL from reset in four states with a little traffic and checks that
+  none of the 58 control output bits (ready and valid, acknowledge, chip selects, data enables,
+  dfi_reset_n, scan_out) is unknown in any cycle after reset. At RTL it catches a missing reset
+  only on a register that holds its own value, because the reset synchronizers' outputs are
+  unknown for the first two edges and a register that reloads every cycle becomes known before
+  reset arrives;
+* ``make latency`` measures both fixed latencies on the routed netlist (above).
+
+Flat timing across a hierarchy does not apply, because the block is one level.
 
 Protocol models
 ---------------

@@ -468,10 +468,6 @@ module thirsk_mcs_tb;
         $error("PERSISTENT cycle %0d: read IDs %h outstanding on both subchannels", ctl_cycle, ids_busy_a & ids_busy_b);
         failures++;
       end
-      if (scan_out !== 32'h0) begin
-        $error("SCAN cycle %0d: scan_out is %h in functional mode", ctl_cycle, scan_out);
-        failures++;
-      end
       if ($isunknown({select_a, select_b, dfi_a_wrdata_en, dfi_b_wrdata_en, dfi_a_rddata_en, dfi_b_rddata_en, dfi_reset_n})) begin
         $error("DFI cycle %0d: unknown control output", ctl_cycle);
         failures++;
@@ -759,6 +755,34 @@ module thirsk_mcs_tb;
     end
   end
 
+  // PICK SPACING AT THE PINS
+  // Only commands from the queue count, since REFab, PREab and SEND come from refresh, injection and the tracker.
+  bit spacing_on;
+  int pick_spacing;
+  int back_to_back [2];
+  int last_pick [2];
+
+  initial begin
+    spacing_on = 0;
+    pick_spacing = 1000000;
+    back_to_back = '{0, 0};
+    last_pick = '{-1000, -1000};
+  end
+
+  always @(posedge ck_ctl) begin
+    dfi_command_t command;
+    if (spacing_on) begin
+      for (int subchannel = 0; subchannel < 2; subchannel++) begin
+        command = decode_command(subchannel ? address_b : address_a, subchannel ? select_b : select_a);
+        if (command.kind inside {DFI_ACT, DFI_PREPB, DFI_RD, DFI_WR, DFI_XREAD, DFI_XWRITE}) begin
+          if (ctl_cycle - last_pick[subchannel] < pick_spacing) pick_spacing = ctl_cycle - last_pick[subchannel];
+          if (ctl_cycle - last_pick[subchannel] == 1) back_to_back[subchannel]++;
+          last_pick[subchannel] = ctl_cycle;
+        end
+      end
+    end
+  end
+
   function automatic int larger(input int first, input int second);
     return (first > second) ? first : second;
   endfunction
@@ -908,6 +932,7 @@ module thirsk_mcs_tb;
     for (int index = 0; index < 64; index++) send(OP_RD, index % 2, (index / 2) % 8, 0, 200 + (index / 2) % 8, (index * 7) % 100);
 
     // two bank groups alternating, and ACTs to alternating groups
+    spacing_on = 1;
     for (int index = 0; index < 200; index++) send(OP_RD, index % 2, 2 + (index / 2) % 2, 0, 202 + (index / 2) % 2, index % 127);
     for (int index = 0; index < 64; index++) send(OP_RD, index % 2, (index / 2) % 8, 1, 400 + index, 5);
     wait_idle(6000);
@@ -916,6 +941,10 @@ module thirsk_mcs_tb;
     for (int index = 0; index < 60; index++) send($urandom_range(1), 0, 3, 2, 500 + $urandom_range(2), $urandom_range(3));
     for (int index = 0; index < 60; index++) send($urandom_range(1), 1, 5, 1, 500 + $urandom_range(2), $urandom_range(3));
     wait_idle(6000);
+    spacing_on = 0;
+    $display("BENCH queue commands in consecutive cycles: A %0d B %0d", back_to_back[0], back_to_back[1]);
+    $display("FIGURE pick_to_pick_cycles %0d", pick_spacing);
+    if (pick_spacing > 1) fail($sformatf("queue commands on one subchannel are at least %0d cycles apart, the pick loop allows 1", pick_spacing));
 
     // row misses at their earliest cycles, every bank, then even and odd field values
     exact_timing(default_timing(), 1, 5000, 1);
