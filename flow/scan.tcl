@@ -48,23 +48,38 @@ proc scan_domains {clocks} {
   return $domains
 }
 
-# A first synchronizer stage takes its D straight from a flop of another domain.
+# A first synchronizer stage takes its D from a flop of another domain, or
+# from its inverted output.
 proc first_stages {domains} {
   set block [ord::get_db_block]
   set stages {}
   dict for {name domain} $domains {
     set data [[$block findInst $name] findITerm D]
     if {$data eq "NULL" || [$data getNet] eq "NULL"} { continue }
-    set net [$data getNet]
-    foreach iterm [$net getITerms] {
-      set driver [$iterm getInst]
-      if {[$iterm isOutputSignal] && [dict exists $domains [$driver getName]] \
-          && [dict get $domains [$driver getName]] ne $domain} {
-        lappend stages $name
-      }
+    set source [source_flop [$data getNet] $domains]
+    if {$source ne "" && [dict get $domains $source] ne $domain} {
+      lappend stages $name
     }
   }
   return $stages
+}
+
+# The flop behind a net, through the inverters and buffers that synthesis
+# puts between a QN output and the next D
+proc source_flop {net domains} {
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {[dict exists $domains [$driver getName]]} { return [$driver getName] }
+    if {![regexp {^(INV|BUF|HB)} [[$driver getMaster] getName]]} { return "" }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
 }
 
 proc output_net {inst pin} {
@@ -154,9 +169,11 @@ proc stitch_chains {chain_count domains} {
         lappend order [list [lindex $flop 0] $domain]
       }
     }
-    if {[[lindex $order end 0] getName] in $stages} {
-      set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
+    # The last flop that is no first stage ends the chain.
+    for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
+      if {[[lindex $order $last 0] getName] ni $stages} break
     }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
     set previous [port_net "scan_in\[$chain\]"]
     set previous_flop ""

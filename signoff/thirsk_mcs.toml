@@ -47,6 +47,11 @@ stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted after the floorplan and stitched after global placement"
 
 [[allow]]
+what = "unread_input"
+names = ["host_cmd_data[2]", "host_cmd_data[3]", "host_cmd_data[4]", "host_cmd_data[5]", "host_cmd_data[6]", "host_cmd_data[7]", "host_cmd_data[38]", "host_cmd_data[39]", "host_cmd_data[40]", "host_cmd_data[41]", "host_cmd_data[42]", "host_cmd_data[43]", "host_cmd_data[44]", "host_cmd_data[45]", "host_cmd_data[46]", "host_cmd_data[47]"]
+reason = "command bits 7:2 and 47:38 are reserved and must be 0, so the block never reads them"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches join chain segments of different clock trees"
@@ -71,18 +76,25 @@ reason = "Gray-coded pointers of the command and completion FIFOs and of both li
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.forward_req", "u_regs.forward_ack", "u_regs.reload_needed", "u_clock_reset.drain_request", "u_clock_reset.drain_ack", "u_clock_reset.clear_request", "u_clock_reset.clear_ack", "u_clock_reset.ctl_running", "u_clock_reset.u_ctl_reset_sync.u_second"]
+from = ["u_regs.forward_req", "u_regs.forward_ack", "u_regs.reload_needed", "u_clock_reset.drain_request", "u_clock_reset.drain_ack", "u_clock_reset.clear_request", "u_clock_reset.clear_ack", "u_clock_reset.ctl_running", "u_clock_reset.close_ack", "u_clock_reset.reset_owed", "u_clock_reset.u_ctl_reset_sync.u_second"]
 reason = "request and acknowledge levels of the register port and of the reset sequence, each held until the other side answers"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_command_fifo.storage", "u_completion_fifo.storage", "u_read_buffer.tags"]
+from = ["u_command_fifo.g_entry[*].entry_data", "u_completion_fifo.g_entry[*].entry_data", "u_read_buffer.g_tag[*].tag_data"]
 reason = "FIFO words, read only behind the synchronized write pointer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.forward_kind", "u_regs.forward_timing", "u_regs.forward_data", "u_regs.return_data", "u_host.slot_pointer", "u_clock_reset.host_case"]
 reason = "data held stable from before the request until after the acknowledge, and loaded only behind the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the last flop of each chain reaches scan_out, which only the shift mode reads, with every flop on scan_clk"
 
 # POWER FEED
 [power]
