@@ -114,8 +114,8 @@ runs/. Sign-off checks that have not been run yet are marked so.
      - Port budgets count from the mean clock arrival at the registers, so insertion is not
        taken from them. The ring register still moves to its exit edge, because the long leg on
        the input side gives the 0 ns minimum input delay its hold margin.
-     - Sign-off timing of the host and ring ports at SS and FF. Not run yet, because the flow
-       has not reached a routed database
+     - Sign-off timing of every port against its budget at SS and FF in both modes: all 42 slack
+       items pass on the routed design (runs/signoff_local_key.rst)
    * - B2
      - Twenty-eight gate levels in the pick loop take 1,176 ps even in SLVT, against about
        1,000 ps left after uncertainty, clock-to-Q, setup and OCV.
@@ -123,9 +123,10 @@ runs/. Sign-off checks that have not been run yet are marked so.
      - Registered per-entry ready bits and a registered same-bank matrix shorten the loop.
        Target at most 22 levels and 1,000 ps of cells and wire at SS.
      - Loop path of trial synthesis (runs/synth_q48.rst, 18 cells and 999 ps at 32 entries) and
-       of the placed run (runs/place_q32.rst, 21 cells and 1,021 ps, 21 ps over the budget, fix
-       not yet in the RTL); ``streams`` (back-to-back commands to one bank under the DDR5
-       checker)
+       of the placed runs: 1,021 ps in runs/place_q32.rst, 1,067.2 ps in
+       runs/place_alloc_fix.rst, then 946.0 ps in 22 stages once each entry reads its bank fields
+       from a local copy (runs/place_rc_target.rst); ``streams`` (back-to-back commands to one
+       bank under the DDR5 checker)
    * - B3
      - Three to four hold buffers per port input plus one per macro input exceed the
        750 um2 budget.
@@ -134,8 +135,8 @@ runs/. Sign-off checks that have not been run yet are marked so.
        macro part does, so one buffer per macro input (about 1,680) is budgeted, and the
        per-cause report gets a row for port paths.
      - Hold repair at SS, TT and FF and the per-cause report of
-       ``scripts/check_hold_buffers.tcl``. Not run yet, because the flow has not reached hold
-       repair
+       ``scripts/check_hold_buffers.tcl`` on the routed design: 1,316 cells at macro pins,
+       1,856 on port paths, 5,752 in all, 2.37% of cell area (runs/route_local_key.rst)
    * - B4
      - The one payload read port serves two picks in one cycle (O1 found from the macro pins).
      - High

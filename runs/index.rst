@@ -101,6 +101,33 @@ Testbench runs that decided something are recorded apart: `fourstate_bench`_.
      - 238 tracks, 2.1% of the die over 100%
      - not run
      - 75,712 cells, 93,816 instances
+   * - `place_rc_target`_
+     - 40b79c2, flow of 43fbaf9
+     - detailed placement, five placer aims
+     - +88.6 / +117.3 (aim 0.8)
+     - 0
+     - not run
+     - 119 tracks, 0.3% of the die over 100% (aim 0.8; 428 at 1.0)
+     - not run
+     - 78,167 cells, 97,219 instances
+   * - `route_local_key`_
+     - 40b79c2, flow of 93d8828
+     - clock trees, detailed route, ECO, finish
+     - +67.0 / +30.4 (extracted)
+     - 0
+     - met at SS, TT and FF in both modes, worst +5.9 ps; 5,752 hold cells, 2.37% of cell area
+     - 97 tracks after repair, all with free tracks
+     - 0 router markers
+     - 21,758 um2 of cells, 62.3% utilization
+   * - `signoff_local_key`_
+     - 40b79c2, flow of 93d8828
+     - whole sign-off, both modes
+     - met (sign-off extraction)
+     - 0
+     - met
+     - as route_local_key
+     - 116 M4.S.2 markers at register-file pins; LVS met
+     - as route_local_key
 
 .. _synth_q48: synth_q48.rst
 .. _place_chain_order: place_chain_order.rst
@@ -112,3 +139,6 @@ Testbench runs that decided something are recorded apart: `fourstate_bench`_.
 .. _place_bank_flags: place_bank_flags.rst
 .. _fourstate_bench: fourstate_bench.rst
 .. _place_alloc_fix: place_alloc_fix.rst
+.. _place_rc_target: place_rc_target.rst
+.. _route_local_key: route_local_key.rst
+.. _signoff_local_key: signoff_local_key.rst
