@@ -237,8 +237,12 @@ include tb/fourstate/fourstate.mk
 include tb/latency/latency.mk
 
 # SIGN-OFF
-signoff: finish views checks
-	signoff run $(CONFIG)
+# Every own check and the sign-off run, whatever fails on the way
+signoff: finish views
+	@failed=0; \
+	for target in checks scan-shift fourstate latency; do $(MAKE) --no-print-directory $$target || failed=1; done; \
+	signoff run $(CONFIG) || failed=1; \
+	exit $$failed
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco \
