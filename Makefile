@@ -231,6 +231,21 @@ test: $(TEST_DIR)/V$(BENCH_TOP)
 # PROTOCOL MODELS
 -include model/murphi/model.mk
 
+# GATE-LEVEL CELL MODELS
+# The kit has models of its RVT cells only. LVT and SLVT cells have the same functions, so their
+# models are RVT copies under the other names.
+GATE_KIT    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+GATE_MODELS := $(foreach group,AO INVBUF SEQ SIMPLE OA,$(wildcard $(GATE_KIT)/asap7sc7p5t_$(group)_RVT_TT_*.v)) \
+               $(wildcard $(GATE_KIT)/empty.v)
+GATE_CELLS  := $(BUILD)/cells/asap7_cells.v
+
+$(GATE_CELLS): $(GATE_MODELS)
+	@test "$(words $(GATE_MODELS))" = 6 || { echo "FAIL ASAP7 cell models missing under $(GATE_KIT)"; exit 1; }
+	@mkdir -p $(@D)
+	cat $(GATE_MODELS) > $@
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(GATE_MODELS) >> $@
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(GATE_MODELS) >> $@
+
 # OWN SIMULATIONS: scan shift through every chain, control outputs after reset, fixed latencies
 include scripts/scan_shift.mk
 include tb/fourstate/fourstate.mk
@@ -240,7 +255,7 @@ include tb/latency/latency.mk
 # Every own check and the sign-off run, whatever fails on the way
 signoff: finish views
 	@failed=0; \
-	for target in checks scan-shift fourstate latency; do $(MAKE) --no-print-directory $$target || failed=1; done; \
+	for target in checks scan-shift fourstate fourstate-netlist latency; do $(MAKE) --no-print-directory $$target || failed=1; done; \
 	signoff run $(CONFIG) || failed=1; \
 	exit $$failed
 

@@ -663,14 +663,23 @@ The placement stage reports the pick-loop path. Three more own checks are simula
   (length and inversion parity), then shifts a walking one and its complement through all 32
   chains at once in the four-state simulator, and compares each output at its chain's length;
 * ``make fourstate`` runs the RTL from reset in four states with a little traffic and checks that
-  none of the 58 control output bits (ready and valid, acknowledge, chip selects, data enables,
-  dfi_reset_n, scan_out) is unknown in any cycle after reset. At RTL it catches a missing reset
-  only on a register that holds its own value, because the reset synchronizers' outputs are
-  unknown for the first two edges and a register that reloads every cycle becomes known before
-  reset arrives;
+  none of the 26 control output bits (ready and valid, acknowledge, chip selects, data enables,
+  dfi_reset_n) is unknown in any cycle after reset. At RTL it catches a missing reset only on a
+  register that holds its own value, because the reset synchronizers' outputs are unknown for
+  the first two edges and a register that reloads every cycle becomes known before reset arrives.
+  ``make fourstate-netlist`` runs the same testbench on the routed netlist from X in every
+  register, which is stricter; scan_out is not checked, since it carries the chain ends;
 * ``make latency`` measures both fixed latencies on the routed netlist (above).
 
 Flat timing across a hierarchy does not apply, because the block is one level.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 40b79c2, after its routed design went through a whole sign-off run
+in both modes (runs/signoff_local_key.rst) with coverage at 99.6% of lines and 98.7% of branches.
+From then on an RTL change needs a reason from a report, a review or a failing test, and coverage
+is part of CI.
 
 Protocol models
 ---------------

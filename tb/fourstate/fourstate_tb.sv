@@ -189,7 +189,6 @@ module fourstate_tb;
         check($sformatf("dfi_%s_rddata_en", sub ? "b" : "a"), 32'(rddata_en[sub]), 1, "ck_ctl", ctl_cycle);
       end
       check("dfi_reset_n", 32'(dfi_reset_n), 1, "ck_ctl", ctl_cycle);
-      check("scan_out", scan_out, 32, "ck_ctl", ctl_cycle);
     end
   end
 

@@ -7,25 +7,14 @@ LATENCY_DIR     := $(BUILD)/latency
 LATENCY_FIGURES := persistent:ready_to_send_cycles:5 streams:pick_to_pick_cycles:1
 LATENCY_RUNS    := $(sort $(foreach entry,$(LATENCY_FIGURES),$(firstword $(subst :, ,$(entry)))))
 
-# CELL MODELS
-# The kit has models of its RVT cells only. LVT and SLVT cells have the same functions, so their
-# models are RVT copies under the other names.
-LATENCY_KIT    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-LATENCY_MODELS := $(foreach group,AO INVBUF SEQ SIMPLE OA,$(wildcard $(LATENCY_KIT)/asap7sc7p5t_$(group)_RVT_TT_*.v)) \
-                  $(wildcard $(LATENCY_KIT)/empty.v)
-
 .PHONY: latency
 
-latency: design.json $(BENCH_FILES) $(MODELS) $(LATENCY_MODELS)
+latency: design.json $(BENCH_FILES) $(MODELS) $(GATE_CELLS)
 	@test -f $(LATENCY_NETLIST) || { echo "FAIL no netlist $(LATENCY_NETLIST)"; exit 1; }
-	@test "$(words $(LATENCY_MODELS))" = 6 || { echo "FAIL ASAP7 cell models missing under $(LATENCY_KIT)"; exit 1; }
 	@rm -rf $(LATENCY_DIR) && mkdir -p $(LATENCY_DIR)
-	@cat $(LATENCY_MODELS) > $(LATENCY_DIR)/cells.v
-	@sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(LATENCY_MODELS) >> $(LATENCY_DIR)/cells.v
-	@sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(LATENCY_MODELS) >> $(LATENCY_DIR)/cells.v
 	@# Fill, decap and tap cells have no pins; some 400,000 of them leave the routed netlist here.
 	@sed -E '/^ +[A-Za-z0-9_]+ [^ ]+ \(\);$$/d' $(LATENCY_NETLIST) > $(LATENCY_DIR)/netlist.v
-	@printf '%s\n' $(LATENCY_DIR)/netlist.v $(MODELS) -v $(LATENCY_DIR)/cells.v $(BENCH_FILES) > $(LATENCY_DIR)/files.f
+	@printf '%s\n' $(LATENCY_DIR)/netlist.v $(MODELS) -v $(GATE_CELLS) $(BENCH_FILES) > $(LATENCY_DIR)/files.f
 	@for run in $(LATENCY_RUNS); do \
 	    { $(call NETSIM_RUN,$(BENCH_TOP),$(LATENCY_DIR)/files.f) $(call NETSIM_START,$(TOP)) \
 	        +test=$$run +period_ns=$(PERIOD_NS) > $(LATENCY_DIR)/$$run.log 2>&1; \
