@@ -1,6 +1,10 @@
 include = "signoff/thirsk_mcs.limits.toml"
 design = "design.json"
 
+# The port and clock audit of the routed design did not finish within the default time-out on
+# its 4,092 ports, so every time-out is tripled.
+patience = 3
+
 [files]
 synth = "build/synth/thirsk_mcs.v"
 def = "build/final/thirsk_mcs.def"
