@@ -122,9 +122,9 @@ Testbench runs that decided something are recorded apart: `fourstate_bench`_.
    * - `signoff_local_key`_
      - 40b79c2, flow of 93d8828
      - whole sign-off, both modes
-     - met (sign-off extraction)
+     - +33.1 (worst of both, sign-off extraction)
      - 0
-     - met
+     - +4.3 ps at FF (sign-off extraction)
      - as route_local_key
      - 116 M4.S.2 markers at register-file pins; LVS met
      - as route_local_key
