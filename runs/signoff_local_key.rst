@@ -103,7 +103,10 @@ The port and clock audit behind the clocks, sdc, constrained and exceptions chec
 
 It timed each of the 4,092 ports once in about 15 minutes and then started a second pass that
 took about two seconds a port, so it needed over two hours. The configuration now sets
-``patience = 3``, and a run of those four checks alone was started on the same database. The
+``patience = 3``, and a run of those four checks alone was started on the same database. On the
+placed design of the same flow, the early check ran the sdc, constrained and exceptions checks in
+about 10.5 minutes, and all three passed (25, 19 and 3 items; 96,082 timed endpoints, 18
+exceptions). The
 record check failed because runs/signoff.csv has no row yet; that row is written by a whole run
 with ``--record``.
 
