@@ -26,6 +26,11 @@ the placement: ck_ctl +45.4 ps and ck_mesh +76.2 ps, the pick loop 1,053.0 ps in
 was 946.0 ps), and 116 tracks of overflow at the judgement route. The second pass is the one
 signed off.
 
+One trial aimed placement at the loop budget directly: a maximum delay of 1,060 ps onto the
+picker's ready and rival registers, held during timing-driven placement and repair only. It gave
+a loop of 1,050.6 ps in 22 stages and 488 tracks of overflow at the judgement route, so it was not
+taken.
+
 ==============================  ==================  ==================
 Stage, worst setup and hold     First pass          Second pass
 ==============================  ==================  ==================
