@@ -2,8 +2,9 @@ include = "signoff/thirsk_mcs.limits.toml"
 design = "design.json"
 
 # The port and clock audit of the routed design did not finish within the default time-out on
-# its 4,092 ports, so every time-out is tripled.
-patience = 3
+# its 4,092 ports (about two seconds a port in its second pass), so every time-out is ten times
+# the default.
+patience = 10
 
 [files]
 synth = "build/synth/thirsk_mcs.v"
