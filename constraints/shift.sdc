@@ -36,10 +36,10 @@ set tester [at_mean_arrival scan_clk]
 
 # SCAN PORTS (scan_clk)
 # The tester drives scan_in and scan_en and strobes scan_out within one 10 ns cycle. Each side
-# gets 4 ns, which leaves the block 6 ns from pin to chain end even after 300 ps of uncertainty.
-set_input_delay {*}$tester -max 4000 [get_ports {scan_in scan_en}]
+# gets 5 ns, which leaves the block 4.7 ns from pin to chain end after 300 ps of uncertainty.
+set_input_delay {*}$tester -max 5000 [get_ports {scan_in scan_en}]
 set_input_delay {*}$tester -min 0 [get_ports {scan_in scan_en}]
-set_output_delay {*}$tester -max 4000 [get_ports scan_out]
+set_output_delay {*}$tester -max 5000 [get_ports scan_out]
 set_output_delay {*}$tester -min 0 [get_ports scan_out]
 
 # FUNCTIONAL PORTS (scan_clk)
@@ -60,9 +60,9 @@ set functional_outputs [get_ports {
     dfi_b_address_p* dfi_b_cs_p* dfi_b_wrdata_en dfi_b_wrdata dfi_b_rddata_en
     dfi_reset_n
 }]
-set_input_delay {*}$tester -max 4000 $functional_inputs
+set_input_delay {*}$tester -max 5000 $functional_inputs
 set_input_delay {*}$tester -min 0 $functional_inputs
-set_output_delay {*}$tester -max 4000 $functional_outputs
+set_output_delay {*}$tester -max 5000 $functional_outputs
 set_output_delay {*}$tester -min 0 $functional_outputs
 
 # RESETS

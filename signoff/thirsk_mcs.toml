@@ -28,12 +28,12 @@ modes = ["func"]
 input_ns = [0.0, 0.588]
 output_ns = [0.0, 0.588]
 
-# The tester drives and strobes every port within one 10 ns scan_clk cycle, 4 ns on each side.
+# The tester drives and strobes every port within one 10 ns scan_clk cycle, 5 ns on each side.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 # MACROS
 [[macro]]

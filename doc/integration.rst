@@ -1,0 +1,329 @@
+Integration notes
+=================
+
+The chip carries twelve Thirsk-MCS channels, each an instance of the same hard block
+``thirsk_mcs``. The host port faces the mesh on the north edge and the DFI port faces the PHY on
+the south edge. The neighbouring channel's ring enters and leaves on the west and east edges, and
+the register port, clocks, resets and scan ports sit on those edges clear of the ring. These
+notes give what the chip needs to clock, connect, power and test each channel. What is seen at
+the ports and registers is specified in ``doc/interface.rst``.
+
+Every measured figure below names the record under ``runs/`` that made it. The register files have a
+typical view only, so every figure that rests on their timing or power is an estimate and is
+marked so.
+
+Hand-off views
+--------------
+
+``make finish views`` writes the set into ``build/final``:
+
+* GDS, the routed netlist and the SPEF of the SS, TT and FF corners;
+* an abstract LEF;
+* Liberty models at SS and at FF, each written in a session of its own from the functional
+  constraints without their driving cells;
+* the SDC of both modes (``func`` and ``shift``).
+
+The Liberty models cover the functional mode only, so shift timing at the boundary is given by
+the shift SDC alone. The block routes signals on M2 to M7 and has its supply pins on M7, so the
+chip crosses it on M8 and above.
+
+Clocks
+------
+
+========== ========= ========================================= ============== ===========
+Clock      Period    Source on the chip                        Insertion, SS  Skew, SS
+========== ========= ========================================= ============== ===========
+ck_ctl     1.176 ns  PHY PLL, the DFI clock at 1:4             329.4 ps       31.3 ps
+ck_mesh    0.909 ns  mesh clock                                259.5 ps       14.0 ps
+ck_cfg     10 ns     100 MHz clock of the register requester   not recorded   not recorded
+scan_clk   10 ns     tester, shift only                        not recorded   not recorded
+========== ========= ========================================= ============== ===========
+
+Insertion and skew come from the second pass of ``runs/route_local_key.rst``.
+
+* The three functional clocks are asynchronous to each other. The block makes every crossing
+  between them itself, so the chip needs no phase relation between them.
+* Port budgets count from the mean arrival of the clock at the block's registers, not from the
+  clock pin. The Liberty models carry the latency from each clock pin, and the chip balances its
+  trees to them. The PHY's DFI registers must see ck_ctl when the block's registers do, and the
+  mesh's host-port registers and the neighbouring channels' ring registers must see ck_mesh when
+  the block's registers do. Any skew between the two ends comes out of the outside budget.
+* Each functional clock passes a clock mux at its root, which selects scan_clk while scan_mode
+  is high. scan_mode must be static in both modes.
+* ck_mesh must run during a channel reset (see Resets).
+
+DFI timing
+----------
+
+ck_ctl is the DFI clock. DDR5-6800 runs its DRAM clock at 3.4 GHz and the PHY runs the DFI at
+1:4, so one ck_ctl cycle of 1.176 ns carries four DRAM clocks. We follow the DFI conventions of
+the article "DRAM and PHY interface: why DDR3+ tuning is needed at boot" (its passage on
+controller and PHY clocking and the DFI phases). Each ck_ctl cycle carries one command slot for
+each DRAM clock, the phases p0 to p3, with the data of those clocks. The PHY states in which
+phase read and write commands start, and latencies are counted in ck_ctl cycles.
+
+The port budgets assume the following of the PHY:
+
+* the DFI is one synchronous interface on ck_ctl. All four phases of a cycle leave the block's
+  output registers on one edge and are captured by the PHY on the next edge;
+* the PHY's serializer places phase p on DRAM clock p of the cycle, so the phase that a command
+  sits in selects its DRAM clock, not its time of arrival;
+* the PHY's outputs (read data, read-ready, write credit) are launched from ck_ctl registers and
+  captured by the block on the next edge;
+* no DRAM-rate, divided or forwarded clock crosses the boundary.
+
+Software sets read_latency, write_latency, send_latency, read_phase and write_phase (register
+LATENCY) from the PHY's own figures. Their ranges and the data cycles that follow each command
+are in ``doc/interface.rst``.
+
+Port budgets
+------------
+
+The budgets below are the delays outside the block, from ``constraints/func.sdc`` and
+``constraints/shift.sdc``, counted from the mean clock arrival at the block's registers. Every
+minimum delay is 0 ns, so the block holds against a sender that changes its output at the
+clock edge. The specification's budget section derives the time left inside.
+
+================================ ========= ====== ============= =============
+Ports                            Clock     Mode   Inputs, max   Outputs, max
+================================ ========= ====== ============= =============
+dfi_*                            ck_ctl    func   530 ps        470 ps
+host_*                           ck_mesh   func   455 ps        455 ps
+ring_*                           ck_mesh   func   455 ps        455 ps
+cfg_*                            ck_cfg    func   5 ns          5 ns
+scan_in, scan_out                ck_ctl    func   588 ps        588 ps
+all but clocks, resets and       scan_clk  shift  5 ns          5 ns
+scan_mode
+================================ ========= ====== ============= =============
+
+=================================== =========================================================
+Item                                Value
+=================================== =========================================================
+setup uncertainty                   35 ps ck_ctl, 27 ps ck_mesh, 300 ps ck_cfg and scan_clk
+hold uncertainty                    8 ps on every clock
+input driver                        BUFx2_ASAP7_75t_R
+output load                         5 fF
+output transition                   at most 100 ps at SS
+rst_ctl_n, rst_mesh_n, rst_cfg_n    asynchronous, timed inside to their synchronizers only
+scan_mode, scan_en                  0 in func and 1 in shift, by case analysis
+=================================== =========================================================
+
+An output wire on the chip that loads more than 5 fF needs a buffer near the pin. scan_in and
+scan_out are timed in the functional mode only so that no endpoint is left unconstrained, and
+carry nothing there.
+
+The sign-off's port and clock audit, which checks that the registers on port paths sit near the
+mean arrival, did not finish on the routed design (``runs/signoff_local_key.rst``). Setup and
+hold at the ports are met as part of the slack check of the same run. Port slack for each
+interface is not recorded in ``runs/`` yet.
+
+Pins
+----
+
+================= ============================================== ======= ========================
+Edge              Ports                                          Layers  Order
+================= ============================================== ======= ========================
+north             host_* (1,384 pins)                            M5, M7  ``pinorder/mesh.txt``
+south             dfi_* (1,429 pins)                             M5, M7  ``pinorder/phy.txt``
+west and east     ring_* (576 pins on each edge)                 M4, M6  ``pinorder/ring.txt``
+east, below the   cfg_*, ck_cfg, rst_cfg_n, scan_out of the      M4, M6  abstract LEF
+macro rows        southern chains
+east, above       scan_out of the northern chains                M4, M6  abstract LEF
+west, below       ck_ctl, rst_ctl_n, scan_clk, scan_mode,        M4, M6  abstract LEF
+                  scan_en, scan_in of the southern chains
+west, above       ck_mesh, rst_mesh_n, scan_in of the northern   M4, M6  abstract LEF
+                  chains
+================= ============================================== ======= ========================
+
+The pin-order files are written by ``flow/floorplan.tcl`` and give each pin's edge, layer and
+place along the edge, west to east on the north and south edges and south to north on the west
+and east edges. The PHY, the mesh and the neighbouring channels take their pin order from them.
+The floorplan check fails when the committed files differ from those of the floorplan. A chain
+counts as northern when it starts north of the macro rows, and the split follows the cell area
+of the two bands.
+
+Pins alternate between the two layers of their edge. On the north and south edges the line bits
+stand over the corridor of their macro pair, and the other ports fill the spaces between
+corridors, on the south edge with those of subchannel A west of those of B.
+
+Ring
+----
+
+The ring carries the neighbouring channel's mesh ring through the block, 288 bits each way, with
+one ck_mesh register stage in each direction. Each output is its input one ck_mesh cycle later.
+No reset of the block touches the ring, so a reset of one channel does not disturb the
+neighbour's traffic. The ring registers are scan flops, so a scan shift overwrites what they
+hold.
+
+Each ring register sits in a column at its exit edge, so the long leg (about 190 um on M6 over
+the macros) is on the input side. Bit i of each direction takes the same slot and layer on both
+edges. We checked this in ``pinorder/ring.txt`` for all 288 bits of both directions. Two channels
+placed side by side in the same orientation therefore meet pin to pin. A channel mirrored about
+either axis no longer meets its neighbour bit for bit, so every channel on one ring row keeps one
+orientation.
+
+Between two channels, the sender's output path, the wire between them and the receiver's input
+path share one ck_mesh period, and each block keeps its own part within 909 - 455 ps less its
+uncertainty. The wire and the ck_mesh skew between two channels must therefore fit in the slack
+that the two ring paths leave, which is not recorded in ``runs/`` yet.
+
+Power
+-----
+
+The block's supply pins are its VDD and VSS straps on M7, 0.544 um wide and running north to
+south, each net every 10 um (``flow/floorplan.tcl``). The chip feeds them from its M8 straps,
+which run east to west.
+
+The sign-off feeds the grid where an M8 strap of a net crosses every other M7 strap of that net.
+The M8 straps of each net are taken 20 um apart, with the VDD and VSS straps alternating every
+10 um. ``scripts/power_sources.py`` writes these feed points from the floorplan DEF into the
+``[power]`` table of ``signoff/thirsk_mcs.toml`` (96 on VDD and 84 on VSS on the present die).
+The chip's M8 grid must reach at least these points, with a via stack from M8 to M7 at each. A
+coarser M8 grid raises the block's drop above the figures below.
+
+The specification's limit is 3% per rail. The block takes the whole of it below the feed points,
+because the drop is computed with each feed point held at the supply. The chip's own drop from
+its bumps down to the M8 straps adds to the block's. If the chip holds the cells to 3% in all,
+the share of each level must be agreed and the block's grid measured again.
+
+================================ =========================== ===========================
+Figure                           Value                       Run
+================================ =========================== ===========================
+static drop, VDD                 17.9 mV, 2.56% (estimate)   runs/signoff_local_key.rst
+static drop, VSS                 18.9 mV, 2.70% (estimate)   runs/signoff_local_key.rst
+power, workload run at TT        194.1 mW (estimate)         runs/signoff_local_key.rst
+of which the 21 register files   165.1 mW (estimate)         runs/signoff_local_key.rst
+================================ =========================== ===========================
+
+The drop and power were computed at TT (0.7 V) from the workload run's activity on the routed
+netlist, which is the corner at which the sign-off judges the 3% limit (21 mV). The register
+files' power is their Liberty's internal power plus the 2.5 mW for each macro that the locked
+limits add. No drop was computed at SS (0.63 V), where 3% is 18.9 mV and VSS already reached
+that figure at TT. At the TT figure twelve channels draw about 2.3 W.
+
+Register port
+-------------
+
+============ ===== ====== ==============================================
+Port         Dir   Bits   Use
+============ ===== ====== ==============================================
+cfg_req      in    1      request, held until cfg_ack rises
+cfg_write    in    1      1 write, 0 read
+cfg_addr     in    12     register address
+cfg_wdata    in    32     write data
+cfg_ack      out   1      request done, held until cfg_req falls
+cfg_rdata    out   32     read data, valid while cfg_ack is high
+============ ===== ====== ==============================================
+
+The requester runs on ck_cfg and uses a four-phase handshake. A register write that needs
+ck_ctl, and a read of CTRL or STATUS, waits for ck_ctl and waits while the channel is in reset,
+so cfg_ack can take many ck_cfg cycles. The fields of each register are in
+``doc/interface.rst``.
+
+======= ========== ====================================================================
+Address Name       Use at bring-up
+======= ========== ====================================================================
+0x000   CTRL       bit 1 releases dfi_reset_n, then bits 0 and 2 enable the channel and
+                   refresh
+0x001   STATUS     confirms channel enable, dfi_reset_n and the loaded working copy
+0x002   TIMING0    DDR5 timing, staged
+0x003   TIMING1    DDR5 timing, staged
+0x004   TIMING2    DDR5 timing, staged
+0x005   TIMING3    DDR5 timing, staged
+0x006   REFRESH    refresh interval, staged
+0x007   LATENCY    DFI latencies and phases from the PHY, staged
+0x008   AGE        age limit, staged
+0x009   CREDITS    write credits of the persistent DIMM on each subchannel
+0x00A   INJECT     DIMM initialization commands, while channel enable is 0
+0x00B   LOAD       copies the staged registers into the ck_ctl working copy
+======= ========== ====================================================================
+
+After the resets are released, software brings a channel up in this order:
+
+#. write TIMING0 to AGE with the DIMMs' and the PHY's figures, then LOAD;
+#. write CREDITS;
+#. set CTRL bit 1 to release dfi_reset_n;
+#. send the DIMMs' initialization commands through INJECT, with the time between them kept by
+   software;
+#. set CTRL bits 0 and 2, and read STATUS.
+
+The testbench runs this order without step 4. Its DIMM models need no initialization, so no full
+DIMM initialization through INJECT has been simulated.
+
+Resets
+------
+
+The three reset pins are asynchronous and active low. Each is asserted at once and released
+through a synchronizer on its own clock. The pulse rule is in ``doc/interface.rst``. At power-up
+the testbench holds all three low for eight ck_cfg cycles with every clock running, then
+releases rst_cfg_n, rst_mesh_n and rst_ctl_n in that order. No other order has been simulated
+at power-up.
+
+No port accepts a transfer while the logic behind it is in reset, and the reopened port accepts
+one in the first cycle after its reset sequence ends. A reset of one domain alone shows at the
+ports as follows:
+
+=========== ================================================================ ======================
+Reset       At the ports                                                     Not affected
+=========== ================================================================ ======================
+rst_ctl_n   host_cmd_ready and host_wdata_ready fall first. The DFI outputs  ring, writes to the
+            go idle and dfi_reset_n falls three ck_ctl edges after the pin.  staged registers
+            Lines still owed to accepted writes are taken and discarded.
+            One completion with status 1 and tag 0xFFFF comes before the
+            command port reopens. dfi_reset_n and channel enable stay 0
+            until software sets them.
+rst_mesh_n  Every host port closes at once. DFI data phases already issued   refresh, dfi_reset_n,
+            finish, and no completion is given for dropped commands.         register port, ring
+rst_cfg_n   cfg_ack falls, a request in progress is abandoned and the        host and DFI traffic,
+            staged registers return to their defaults.                       working copy, ring
+=========== ================================================================ ======================
+
+A channel reset is entered only after ck_mesh has closed the host ports, so ck_mesh must run
+while rst_ctl_n is low. The specification's reset section gives the sequence of each case.
+
+Scan
+----
+
+============ ===== ====== ====================================================
+Port         Dir   Bits   Use
+============ ===== ====== ====================================================
+scan_clk     in    1      replaces ck_ctl, ck_mesh and ck_cfg while scan_mode is 1
+scan_mode    in    1      1 in test; static
+scan_en      in    1      1 in shift
+scan_in      in    32     chain inputs
+scan_out     out   32     chain outputs
+============ ===== ====== ====================================================
+
+The design has full scan in 32 chains that cross every clock domain, with a DLLx1 lockup latch
+wherever a chain passes from one clock tree to another (``flow/scan.tcl``). The six
+asynchronous-assertion flops of the reset synchronizers are outside the chains, and scan_mode
+holds their outputs inactive. The scan flops have an inverted output only, so a chain may
+invert the data that it shifts. ``make scan-shift`` traces every chain of a netlist and writes
+each chain's length and inversion parity to ``chains.txt`` in its build folder, and the tester's
+patterns must take both from there.
+
+==================================== ================================ ===========================
+Figure                               Value                            Run
+==================================== ================================ ===========================
+chains                               32                               runs/signoff_local_key.rst
+chain length                         686 and 687 flops                runs/signoff_local_key.rst
+scan flops                           21,958                           runs/signoff_local_key.rst
+lockup latches, scan_en buffers      not recorded for this layout     none
+==================================== ================================ ===========================
+
+Only the shift mode is constrained and timed. No capture mode is defined and no test patterns
+have been generated, so capture timing and fault coverage are open. In the functional mode
+scan_mode and scan_en must be tied to 0.
+
+Open items for integration
+--------------------------
+
+* The design is not signed off (README).
+* The sign-off's port and clock audit did not finish on the routed design, so the placement of
+  the port registers around the mean clock arrival has not been judged
+  (``runs/signoff_local_key.rst``).
+* DRC rule M4.S.2 leaves 116 markers at register-file pins in the block's GDS
+  (``runs/signoff_local_key.rst``).
+* The static drop at SS and the port slack of each interface have not been recorded.
+* Every figure from the register files' views (macro timing, hold buffers at the macro pins,
+  power and drop) is an estimate.
