@@ -57,9 +57,9 @@ free_scan_enable
 repair_design
 read_modes
 repair_timing -setup -setup_margin 5 -skip_pin_swap
-# A hold margin just under zero repairs only the ends that miss. At zero the
-# repair also padded ends that met narrowly: 1,098 buffers for two ends.
-repair_timing -hold -hold_margin -1
+# Hold is left to the ECO on extracted wires. Repaired here against the global
+# routes, it took 1,027 cells for 37 ends that missed by up to 9.2 ps at FF,
+# and those paths kept 15 to 25 ps of hold slack once routed.
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt
 estimate_parasitics -global_routing

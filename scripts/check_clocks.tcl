@@ -111,6 +111,38 @@ dict for {mode clocks} $mode_clocks {
 }
 figure macro_clock_offset_ps $worst_macro $macro_limit
 
+# HOLD AT THE MACRO PINS
+# Worst hold slack at FF into the register files, by the clock of the pin
+# that captures, so that a two-clock macro shows both of its trees.
+if {[dict exists $mode_sdc func]} {
+    set_mode func
+    set macro_hold [dict create]
+    foreach macro $macros {
+        set inputs [get_pins -of_objects $macro -filter "direction == input && is_clock == 0"]
+        foreach path [find_timing_paths -to $inputs -path_delay min -scenes func_ff \
+                -group_path_count 100000 -endpoint_path_count 1] {
+            set clock [get_name [get_property $path endpoint_clock]]
+            set slack [get_property $path slack]
+            if {![dict exists $macro_hold $clock] || $slack < [dict get $macro_hold $clock]} {
+                dict set macro_hold $clock $slack
+            }
+        }
+    }
+    foreach clock {ck_ctl ck_mesh} {
+        if {![dict exists $macro_hold $clock]} {
+            puts "FAIL no hold path into a macro pin of $clock at func_ff"
+            incr failures
+            continue
+        }
+        set slack [dict get $macro_hold $clock]
+        puts [format "FIGURE macro_hold_%s_ff_ps %.1f" $clock $slack]
+        if {$slack < 0} {
+            puts [format "FAIL macro pins of %s miss hold at FF by %.1f ps" $clock [expr {-$slack}]]
+            incr failures
+        }
+    }
+}
+
 if {$failures} {
     puts "FAIL $failures clock figures over their limits"
     exit 1
