@@ -49,6 +49,44 @@ module scan_shift_tb;
 
   always #5 scan_clk = ~scan_clk;
 
+  // FUNCTIONAL INPUTS
+  // Every functional input takes new random values at each falling edge while the chains shift.
+  // In shift every scan flop takes its scan input, so no chain may depend on them, and the shift
+  // constraints rely on that for their hold exception.
+  logic [2015:0] functional = '0;
+  logic host_cmd_valid;
+  logic [63:0] host_cmd_data;
+  logic host_wdata_valid;
+  logic [639:0] host_wdata_data;
+  logic host_rdata_ready;
+  logic host_cpl_ready;
+  logic cfg_req;
+  logic cfg_write;
+  logic [11:0] cfg_addr;
+  logic [31:0] cfg_wdata;
+  logic [287:0] ring_eastbound_in;
+  logic [287:0] ring_westbound_in;
+  logic [319:0] dfi_a_rddata;
+  logic dfi_a_rddata_valid;
+  logic [4:0] dfi_a_rddata_rid;
+  logic dfi_a_read_ready;
+  logic dfi_a_write_credit;
+  logic [319:0] dfi_b_rddata;
+  logic dfi_b_rddata_valid;
+  logic [4:0] dfi_b_rddata_rid;
+  logic dfi_b_read_ready;
+  logic dfi_b_write_credit;
+  assign {host_cmd_valid, host_cmd_data, host_wdata_valid, host_wdata_data, host_rdata_ready,
+         host_cpl_ready, cfg_req, cfg_write, cfg_addr, cfg_wdata, ring_eastbound_in,
+         ring_westbound_in, dfi_a_rddata, dfi_a_rddata_valid, dfi_a_rddata_rid,
+         dfi_a_read_ready, dfi_a_write_credit, dfi_b_rddata, dfi_b_rddata_valid,
+         dfi_b_rddata_rid, dfi_b_read_ready, dfi_b_write_credit} = functional[1985:0];
+
+  task automatic scramble();
+    for (int bit_index = 0; bit_index < $bits(functional); bit_index += 32)
+      functional[bit_index +: 32] = $urandom;
+  endtask
+
   thirsk_mcs dut (
     .ck_ctl             (1'b0),
     .ck_mesh            (1'b0),
@@ -61,28 +99,28 @@ module scan_shift_tb;
     .scan_en            (1'b1),
     .scan_in            (scan_in),
     .scan_out           (scan_out),
-    .host_cmd_valid     (1'b0),
-    .host_cmd_data      (64'h0),
-    .host_wdata_valid   (1'b0),
-    .host_wdata_data    (640'h0),
-    .host_rdata_ready   (1'b0),
-    .host_cpl_ready     (1'b0),
-    .cfg_req            (1'b0),
-    .cfg_write          (1'b0),
-    .cfg_addr           (12'h0),
-    .cfg_wdata          (32'h0),
-    .ring_eastbound_in  (288'h0),
-    .ring_westbound_in  (288'h0),
-    .dfi_a_rddata       (320'h0),
-    .dfi_a_rddata_valid (1'b0),
-    .dfi_a_rddata_rid   (5'h0),
-    .dfi_a_read_ready   (1'b0),
-    .dfi_a_write_credit (1'b0),
-    .dfi_b_rddata       (320'h0),
-    .dfi_b_rddata_valid (1'b0),
-    .dfi_b_rddata_rid   (5'h0),
-    .dfi_b_read_ready   (1'b0),
-    .dfi_b_write_credit (1'b0)
+    .host_cmd_valid     (host_cmd_valid),
+    .host_cmd_data      (host_cmd_data),
+    .host_wdata_valid   (host_wdata_valid),
+    .host_wdata_data    (host_wdata_data),
+    .host_rdata_ready   (host_rdata_ready),
+    .host_cpl_ready     (host_cpl_ready),
+    .cfg_req            (cfg_req),
+    .cfg_write          (cfg_write),
+    .cfg_addr           (cfg_addr),
+    .cfg_wdata          (cfg_wdata),
+    .ring_eastbound_in  (ring_eastbound_in),
+    .ring_westbound_in  (ring_westbound_in),
+    .dfi_a_rddata       (dfi_a_rddata),
+    .dfi_a_rddata_valid (dfi_a_rddata_valid),
+    .dfi_a_rddata_rid   (dfi_a_rddata_rid),
+    .dfi_a_read_ready   (dfi_a_read_ready),
+    .dfi_a_write_credit (dfi_a_write_credit),
+    .dfi_b_rddata       (dfi_b_rddata),
+    .dfi_b_rddata_valid (dfi_b_rddata_valid),
+    .dfi_b_rddata_rid   (dfi_b_rddata_rid),
+    .dfi_b_read_ready   (dfi_b_read_ready),
+    .dfi_b_write_credit (dfi_b_write_credit)
   );
 
   // SHIFT AND COMPARE
@@ -105,6 +143,7 @@ module scan_shift_tb;
     cycles = 2 * walk + longest;
     for (int chain = 0; chain < CHAINS; chain++) first_wrong[chain] = -1;
     scan_in = pattern(0);
+    scramble();
     for (int edge_count = 1; edge_count <= cycles; edge_count++) begin
       @(negedge scan_clk);
       for (int chain = 0; chain < CHAINS; chain++) begin
@@ -124,6 +163,7 @@ module scan_shift_tb;
         end
       end
       scan_in = pattern(edge_count);
+      scramble();
     end
 
     $display("SHIFT %0d cycles, %0d pattern bits per chain, longest chain %0d", cycles, 2 * walk, longest);
