@@ -20,7 +20,23 @@ global_placement -density $density -skip_routability
 repair_tie_fanout TIEHIx1_ASAP7_75t_$primary/H
 repair_tie_fanout TIELOx1_ASAP7_75t_$primary/L
 
+# SCAN ENABLE TREE
+lassign [buffer_tree $scan_enable 24 BUFx4_ASAP7_75t_$primary] buffers levels
+puts "Scan enable tree: $buffers buffers in $levels levels"
+global_connect
+
+# TIMING-DRIVEN PLACEMENT
+# The picker's matrices ask for more wire than its share of the area gives.
+# Swelling cells towards a routing demand below the capacity (PLACE_RC_TARGET)
+# spreads them where the global routes are crowded.
+set rc_target [expr {[info exists ::env(PLACE_RC_TARGET)] ? $::env(PLACE_RC_TARGET) : 0.8}]
+global_placement -density $density -timing_driven -routability_driven -incremental \
+  -routability_target_rc_metric $rc_target
+
 # SCAN CHAINS
+# The chains are stitched only after timing-driven placement. Their hops
+# follow location, not function, and while they took part in placement a
+# change at the chain ends alone moved the pick loop by about 100 ps.
 set functional_clocks {}
 foreach clock [all_clocks] {
   if {[get_full_name $clock] ne "scan_clk"} { lappend functional_clocks [get_full_name $clock] }
@@ -28,17 +44,9 @@ foreach clock [all_clocks] {
 set domains [scan_domains $functional_clocks]
 lassign [stitch_chains [llength [get_ports scan_in*]] $domains] lockups shortest longest
 puts "Scan chains: $shortest to $longest flops, $lockups lockup latches"
-lassign [buffer_tree $scan_enable 24 BUFx4_ASAP7_75t_$primary] buffers levels
-puts "Scan enable tree: $buffers buffers in $levels levels"
 global_connect
 
-# TIMING-DRIVEN PLACEMENT AND REPAIR
-# The picker's matrices ask for more wire than its share of the area gives.
-# Swelling cells towards a routing demand below the capacity (PLACE_RC_TARGET)
-# spreads them where the global routes are crowded.
-set rc_target [expr {[info exists ::env(PLACE_RC_TARGET)] ? $::env(PLACE_RC_TARGET) : 0.8}]
-global_placement -density $density -timing_driven -routability_driven -incremental \
-  -routability_target_rc_metric $rc_target
+# REPAIR
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0

@@ -130,7 +130,8 @@ proc port_net {name} {
 # Chains are cut from the placed flops south to north in equal counts. In each
 # chain the flops of one clock domain follow each other in columns, so that a
 # chain changes tree at most once per domain, through a DLLx1 lockup latch on
-# the launching flop's clock.
+# the launching flop's clock. Within a domain the hops keep to one clock net
+# where they can (follow_leaves).
 proc stitch_chains {chain_count domains} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -161,12 +162,13 @@ proc stitch_chains {chain_count domains} {
       lassign $flop inst x y domain
       set column [expr {$x / $height}]
       set key [expr {$column % 2 ? -$y : $y}]
-      dict lappend by_domain $domain [list $inst $column $key]
+      dict lappend by_domain $domain [list $inst $column $key $x $y [[$inst findITerm CLK] getNet]]
     }
     set order {}
     foreach domain [lsort [dict keys $by_domain]] {
-      foreach flop [lsort -integer -index 1 [lsort -integer -index 2 [dict get $by_domain $domain]]] {
-        lappend order [list [lindex $flop 0] $domain]
+      set columns [lsort -integer -index 1 [lsort -integer -index 2 [dict get $by_domain $domain]]]
+      foreach inst [follow_leaves $columns [expr {3 * $dbu}]] {
+        lappend order [list $inst $domain]
       }
     }
     # The last flop that is no first stage ends the chain.
@@ -209,6 +211,56 @@ proc stitch_chains {chain_count domains} {
     lappend lengths [llength $order]
   }
   return [list $lockups [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths]]
+}
+
+# CLOCK LEAVES
+# Each hop goes to one of the next few flops of the column order, the nearest
+# one, where a change of clock net counts as a detour of the given length.
+# Flops behind one clock gate then follow each other where they stand
+# together, and fewer hops join two branches of a tree, whose skew in shift
+# takes hold cells.
+proc follow_leaves {columns detour {window 12}} {
+  set count [llength $columns]
+  set flops {}
+  foreach flop $columns {
+    lassign $flop inst column key x y net
+    lappend flops [list $inst $x $y $net]
+  }
+  set taken [lrepeat $count 0]
+  set order {}
+  set current 0
+  set first 1
+  while {1} {
+    lset taken $current 1
+    lassign [lindex $flops $current] inst x y net
+    lappend order $inst
+    while {$first < $count && [lindex $taken $first]} { incr first }
+    if {$first >= $count} break
+
+    # A flop passed over for a whole window is taken next, so no hop runs far back.
+    if {$current - $first >= $window} {
+      set current $first
+      continue
+    }
+    set best -1
+    set best_cost 0
+    set seen 0
+    for {set i $first} {$i < $count && $seen < $window} {incr i} {
+      if {[lindex $taken $i]} continue
+      incr seen
+      lassign [lindex $flops $i] other other_x other_y other_net
+      set cost [expr {abs($other_x - $x) + abs($other_y - $y) + ($other_net eq $net ? 0 : $detour)}]
+      if {$best < 0 || $cost < $best_cost} {
+        set best $i
+        set best_cost $cost
+      }
+    }
+    set current $best
+  }
+  if {[llength [lsort -unique $order]] != $count} {
+    error "leaf order holds [llength [lsort -unique $order]] of $count flops"
+  }
+  return $order
 }
 
 # SCAN ENABLE TREE
