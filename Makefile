@@ -159,24 +159,138 @@ $(FINAL_DEF) $(FINAL_GDS) $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP)_ss.spef &: $
 finish: $(FINAL_DEF) $(FINAL_GDS)
 
 # HAND-OFF VIEWS
-# Each corner's timing model is written in a session of its own.
-VIEWS        := $(FINAL_DIR)/views/$(TOP)_ss.lib $(FINAL_DIR)/views/$(TOP)_ff.lib $(FINAL_DIR)/views/$(TOP).lef
-VIEWS_INPUTS  = $(FINAL_DEF) $(FINAL_DIR)/$(TOP)_ss.spef flow/views.tcl $(BACKEND_COMMON)
+# Each corner's timing model is written in a session of its own. The views folder holds the
+# hand-off set alone; the model constraints, logs and port timing stay in viewgen.
+.PHONY: pin-orders check-views views-release
+VIEW_DIR     := $(FINAL_DIR)/views
+VIEWGEN_DIR  := $(FINAL_DIR)/viewgen
+VIEWS        := $(VIEW_DIR)/$(TOP)_ss.lib $(VIEW_DIR)/$(TOP)_ff.lib $(VIEW_DIR)/$(TOP).lef
+VIEWS_INPUTS  = $(FINAL_DEF) $(FINAL_DIR)/$(TOP)_ss.spef $(FINAL_DIR)/$(TOP)_ff.spef flow/views.tcl $(BACKEND_COMMON)
+VIEW_COPIES  := $(addprefix $(VIEW_DIR)/$(TOP),.gds .v _ss.spef _ff.spef _func.sdc _shift.sdc)
 
-$(FINAL_DIR)/views/inputs.sha: $(VIEWS_INPUTS) FORCE
+# The finish stage writes these after the DEF, in the same session.
+$(FINAL_DIR)/$(TOP)_ff.spef $(FINAL_DIR)/$(TOP)_func.sdc $(FINAL_DIR)/$(TOP)_shift.sdc: $(FINAL_DEF)
+	@test -s $@ || { echo "FAIL the finish stage wrote no $@"; exit 1; }
+
+$(VIEWGEN_DIR)/inputs.sha: $(VIEWS_INPUTS) FORCE
 	$(call stamp,$(VIEWS_INPUTS),$(PNR) flow/views.tcl $(BACKEND_THREADS))
 
-$(VIEWS) &: $(FINAL_DIR)/views/inputs.sha
-	CORNERS=ss $(BACKEND_ENV) $(PNR) -log $(FINAL_DIR)/views/views_ss.log flow/views.tcl
-	CORNERS=ff $(BACKEND_ENV) $(PNR) -log $(FINAL_DIR)/views/views_ff.log flow/views.tcl
+$(VIEWS) &: $(VIEWGEN_DIR)/inputs.sha
+	CORNERS=ss $(BACKEND_ENV) $(PNR) -log $(VIEWGEN_DIR)/views_ss.log flow/views.tcl
+	CORNERS=ff $(BACKEND_ENV) $(PNR) -log $(VIEWGEN_DIR)/views_ff.log flow/views.tcl
 
-views: $(VIEWS)
+$(VIEW_COPIES): $(VIEW_DIR)/%: $(FINAL_DIR)/%
+	@mkdir -p $(@D)
+	cp -f $< $@
+
+PIN_COPIES   := $(addprefix $(VIEW_DIR)/,phy_positions.txt mesh_positions.txt ring_positions.txt)
+
+$(PIN_COPIES): $(VIEW_DIR)/%: $(BUILD)/pinorder/%
+	@mkdir -p $(@D)
+	cp -f $< $@
+
+$(VIEW_DIR)/SHA256SUMS: $(VIEWS) $(VIEW_COPIES) $(PIN_COPIES)
+	cd $(VIEW_DIR) && sha256sum $(notdir $^) > $(@F)
+
+views: $(VIEW_DIR)/SHA256SUMS
+
+# PIN ORDERS
+# Edge, layer and position of every PHY, mesh and ring pin, from the floorplan database
+PIN_DIR       := $(BUILD)/pinorder
+PIN_POSITIONS := $(addprefix $(PIN_DIR)/,phy_positions.txt mesh_positions.txt ring_positions.txt)
+PIN_INPUTS     = $(FLOORPLAN_DB) scripts/pin_orders.tcl
+
+$(PIN_DIR)/inputs.sha: $(PIN_INPUTS) FORCE
+	$(call stamp,$(PIN_INPUTS),$(PNR) scripts/pin_orders.tcl)
+
+$(PIN_POSITIONS) &: $(PIN_DIR)/inputs.sha
+	BUILD=$(BUILD) OUT_DIR=$(PIN_DIR) $(PNR) -log $(PIN_DIR)/pin_orders.log scripts/pin_orders.tcl
+
+pin-orders: $(PIN_POSITIONS)
+
+# VIEW CHECKS
+# The LEF against the committed pin orders, and each timing model against a timing run of the
+# routed design at its corner, on the constraints that the model was written from
+PORT_TIMES := $(VIEWGEN_DIR)/ports_ss.txt $(VIEWGEN_DIR)/ports_ff.txt
+
+$(VIEWGEN_DIR)/ports_%.txt: $(VIEW_DIR)/$(TOP)_%.lib scripts/port_timing.tcl
+	$(BACKEND_ENV) CORNERS=$* SDC_FUNC=$(VIEWGEN_DIR)/$(TOP)_func_$*.sdc OUT=$@ \
+	    $(PNR) -log $(VIEWGEN_DIR)/ports_$*.log scripts/port_timing.tcl
+
+CHECK_VIEWS_INPUTS = $(VIEWS) $(PORT_TIMES) $(FINAL_DIR)/$(TOP)_func.sdc scripts/check_views.py
+
+define check_views
+	python3 scripts/check_views.py --lef $(VIEW_DIR)/$(TOP).lef --pinorder pinorder \
+	    --lib ss $(VIEW_DIR)/$(TOP)_ss.lib --lib ff $(VIEW_DIR)/$(TOP)_ff.lib \
+	    --ports ss $(VIEWGEN_DIR)/ports_ss.txt --ports ff $(VIEWGEN_DIR)/ports_ff.txt \
+	    --sdc $(FINAL_DIR)/$(TOP)_func.sdc > $(VIEWGEN_DIR)/check_views.log 2>&1 \
+	    || { grep -E '^(FIGURE|FAIL)' $(VIEWGEN_DIR)/check_views.log; exit 1; }
+	@grep -E '^(FIGURE|FAIL)' $(VIEWGEN_DIR)/check_views.log
+endef
+
+check-views: $(CHECK_VIEWS_INPUTS)
+	$(check_views)
+
+# VIEW RELEASE
+# The pin orders and the LEF and Liberty views are committed as generated files. The pin orders
+# are copied first, since the view check reads them.
+views-release: $(CHECK_VIEWS_INPUTS) $(PIN_POSITIONS) $(FLOORPLAN_DB)
+	cp -f $(BUILD)/floorplan/pinorder/phy.txt $(BUILD)/floorplan/pinorder/mesh.txt \
+	    $(BUILD)/floorplan/pinorder/ring.txt $(PIN_POSITIONS) pinorder/
+	$(check_views)
+	@mkdir -p views
+	cp -f $(VIEWS) views/
+
+$(VIEWGEN_DIR)/inputs.sha $(VIEWS) $(PORT_TIMES) eco-apply: private PNR_THREADS := $(BACKEND_THREADS)
+
+# ECO FOLDERS
+# make eco-apply ECO=eco/NAME runs an ECO folder (eco/README.rst) in a copy of the project under
+# $(BUILD)/ecos/NAME, from the final database of the frozen flow, and eco-signoff judges it there.
+.PHONY: eco-folder eco-apply eco-signoff
+ECO      ?=
+ECO_TREE  = $(BUILD)/ecos/$(notdir $(patsubst %/,%,$(ECO)))
+ECO_FILES = README.rst eco.tcl $(TOP).toml
+ECO_OUT   = $(addprefix build/final/$(TOP),.def .odb .v .gds _ss.spef _ff.spef)
+
+eco-folder:
+	@case "$(ECO)" in eco/?*) ;; *) echo "FAIL name the ECO folder as ECO=eco/NAME, not '$(ECO)'"; exit 1;; esac
+	@test -d $(ECO) || { echo "FAIL $(ECO) is no folder"; exit 1; }
+	@missing=0; for file in $(ECO_FILES); do \
+	    test -s $(ECO)/$$file || { echo "FAIL $(ECO)/$$file is missing or empty"; missing=1; }; done; \
+	exit $$missing
+	@grep -Eq '^include *= *.*"signoff/$(TOP)(\.limits)?\.toml"' $(ECO)/$(TOP).toml \
+	    || { echo "FAIL $(ECO)/$(TOP).toml includes neither signoff/$(TOP).toml nor its limits"; exit 1; }
+	@grep -q '^\[frozen\]' $(ECO)/$(TOP).toml || { echo "FAIL $(ECO)/$(TOP).toml has no [frozen] table"; exit 1; }
+	@grep -q '^start *= *"build/start/$(TOP).def"' $(ECO)/$(TOP).toml \
+	    || { echo "FAIL [frozen] in $(ECO)/$(TOP).toml does not start from build/start/$(TOP).def"; exit 1; }
+	@grep -q '^\[\[goal\]\]' $(ECO)/$(TOP).toml || { echo "FAIL $(ECO)/$(TOP).toml has no [[goal]] of its own"; exit 1; }
+	signoff validate $(ECO)/$(TOP).toml
+
+eco-apply: eco-folder $(FINAL_DEF) $(SYNTH_NETLIST)
+	@test -s $(FINAL_DIR)/$(TOP).odb || { echo "FAIL no final database $(FINAL_DIR)/$(TOP).odb"; exit 1; }
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)/build/start $(ECO_TREE)/build/synth $(ECO_TREE)/build/final $(ECO_TREE)/$(ECO)
+	git ls-files -z | xargs -0 cp --parents -t $(ECO_TREE)
+	cp -r $(ECO)/. $(ECO_TREE)/$(ECO)/
+	@for patch in $(sort $(wildcard $(ECO)/*.patch)); do \
+	    echo "patch -p1 < $$patch"; \
+	    patch -p1 --batch --forward -s -d $(ECO_TREE) < $$patch || { echo "FAIL $$patch does not apply"; exit 1; }; done
+	cp $(FINAL_DIR)/$(TOP).odb $(FINAL_DEF) $(ECO_TREE)/build/start/
+	$(if $(wildcard $(ECO)/*.patch),$(MAKE) -C $(ECO_TREE) BUILD=build synth,cp $(SYNTH_NETLIST) $(ECO_TREE)/build/synth/)
+	cd $(ECO_TREE) && BUILD=build THREADS=$(BACKEND_THREADS) $(PNR) -log build/final/eco.log $(ECO)/eco.tcl
+	@missing=0; for file in $(ECO_OUT); do \
+	    test -s $(ECO_TREE)/$$file || { echo "FAIL $(ECO)/eco.tcl wrote no $$file"; missing=1; }; done; \
+	exit $$missing
+
+eco-signoff: eco-folder
+	@test -s $(ECO_TREE)/build/final/$(TOP).def || { echo "FAIL run make eco-apply ECO=$(ECO) first"; exit 1; }
+	cd $(ECO_TREE) && signoff run $(ECO)/$(TOP).toml
 
 # OWN CHECKS on the final layout
 # Each prints FIGURE lines; every check runs, and any failure fails the target.
 CHECK_DIR := $(BUILD)/checks
 
-checks: $(FINAL_DEF) $(FINAL_DIR)/$(TOP)_ss.spef
+checks: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_DIR)/$(TOP)_ss.spef
 	@mkdir -p $(CHECK_DIR)
 	@failed=0; \
 	for check in clocks gray_skew hold_buffers; do \
@@ -187,11 +301,13 @@ checks: $(FINAL_DEF) $(FINAL_DIR)/$(TOP)_ss.spef
 	grep -E '^(FIGURE|FAIL)' $(CHECK_DIR)/slvt.log || failed=1; \
 	python3 scripts/check_utilization.py $(FINAL_DEF) > $(CHECK_DIR)/utilization.log 2>&1 || failed=1; \
 	grep -E '^(FIGURE|FAIL)' $(CHECK_DIR)/utilization.log || failed=1; \
+	$${PYTHON_EXE:-python3} scripts/check_macro_spacing.py $(FINAL_GDS) > $(CHECK_DIR)/macro_spacing.log 2>&1 || failed=1; \
+	grep -E '^(FIGURE|FAIL)' $(CHECK_DIR)/macro_spacing.log || failed=1; \
 	exit $$failed
 
 # The back-end stages take their thread count from here, not from the front end's.
 $(BUILD)/cts/inputs.sha $(CTS_DEF) $(BUILD)/route/inputs.sha $(ROUTE_DEF) $(BUILD)/eco/inputs.sha $(ECO_DEF) \
-$(FINAL_DIR)/inputs.sha $(FINAL_DEF) $(FINAL_DIR)/views/inputs.sha $(VIEWS) checks: private PNR_THREADS := $(BACKEND_THREADS)
+$(FINAL_DIR)/inputs.sha $(FINAL_DEF) checks: private PNR_THREADS := $(BACKEND_THREADS)
 
 # EQUIVALENCE of the placed netlist with the RTL, in functional mode
 EQ_DIR := $(BUILD)/eq
@@ -252,15 +368,17 @@ include tb/fourstate/fourstate.mk
 include tb/latency/latency.mk
 
 # SIGN-OFF
-# Every own check and the sign-off run, whatever fails on the way
+# Every own check and the sign-off run, whatever fails on the way (SIGNOFF_FLAGS=--record keeps
+# the run's figures in runs/signoff.csv)
+SIGNOFF_FLAGS ?=
 signoff: finish views
 	@failed=0; \
-	for target in checks scan-shift fourstate fourstate-netlist latency; do $(MAKE) --no-print-directory $$target || failed=1; done; \
-	signoff run $(CONFIG) || failed=1; \
+	for target in checks check-views scan-shift fourstate fourstate-netlist latency; do $(MAKE) --no-print-directory $$target || failed=1; done; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
 	exit $$failed
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco \
-	    $(FINAL_DIR) $(CHECK_DIR) $(BUILD)/eq $(BUILD)/test $(BUILD)/signoff
+	    $(FINAL_DIR) $(CHECK_DIR) $(BUILD)/eq $(BUILD)/test $(BUILD)/signoff $(BUILD)/pinorder $(BUILD)/ecos
 
 FORCE:
