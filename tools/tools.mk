@@ -13,7 +13,11 @@ PNR_VERSION    = laypnr -version
 
 # SIMULATION
 SIM            = verilator
-SIM_FLAGS      = --binary --timing -j 8 --output-split-cfuncs 1000 --output-groups 8 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique
+# The bench's main initial block becomes one C++ coroutine of some 170,000 lines, which the
+# compiler takes about 14 minutes to optimize and about one minute to compile as it is. The
+# model is built without optimization, and its twelve runs take 74 s instead of 13 s. Three
+# build jobs match the three cores of the function lane in CI.
+SIM_FLAGS      = --binary --timing -j 3 -MAKEFLAGS OPT_FAST=-O0 --output-split-cfuncs 1000 --output-groups 8 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique
 SIM_RUN_FLAGS  = +verilator+rand+reset+2
 SIM_VERSION    = verilator --version
 
