@@ -334,7 +334,7 @@ $(TEST_DIR)/V$(BENCH_TOP): design.json $(RTL) $(MODELS) $(BENCH_FILES)
 	@test -n "$(BENCH_FILES)" || { echo "design.json names no testbench files"; exit 1; }
 	@mkdir -p $(TEST_DIR)
 	$(SIM) $(SIM_FLAGS) --top-module $(BENCH_TOP) -Mdir $(TEST_DIR) -o V$(BENCH_TOP) \
-	    $(BENCH_INC) $(RTL) $(MODELS) $(addprefix -v ,$(KIT_CELL_MODELS)) $(BENCH_FILES) > $(TEST_DIR).log 2>&1 || { tail -40 $(TEST_DIR).log; exit 1; }
+	    $(BENCH_INC) $(RTL) $(MODELS) $(addprefix -v ,$(KIT_CELL_MODELS)) $(BENCH_FILES) > $(TEST_DIR).log 2>&1 || { grep -m 20 '^%Error' $(TEST_DIR).log; tail -40 $(TEST_DIR).log; exit 1; }
 
 test: $(TEST_DIR)/V$(BENCH_TOP)
 	@failed=0; runs='$(RUNS)'; IFS='|'; for run in $$runs; do \
