@@ -27,6 +27,16 @@ The Liberty models cover the functional mode only, so shift timing at the bounda
 the shift SDC alone. The block routes signals on M2 to M7 and has its supply pins on M7, so the
 chip crosses it on M8 and above.
 
+The models' input setup and hold arcs already hold the 5% derates of the block's own timing. The
+output arcs are nominal, so the chip must derate the thirsk_mcs cell by 0.95 early and 1.05 late,
+as it derates its own cells. With that derate the models agree with a timing run of the routed
+block within 1.35 ps at SS and 0.56 ps at FF; without it the output arcs are up to 38.8 ps
+optimistic at SS (``make check-views``).
+
+``make views-release`` copies the LEF, both Liberty models and the pin positions into
+``views/`` and ``pinorder/``, where they are kept as generated files, and the sign-off holds
+them equal to the ones built from the final database.
+
 Clocks
 ------
 
@@ -135,8 +145,10 @@ west, above       ck_mesh, rst_mesh_n, scan_in of the northern   M4, M6  abstrac
                   chains
 ================= ============================================== ======= ========================
 
-The pin-order files are written by ``flow/floorplan.tcl`` and give each pin's edge, layer and
-place along the edge, west to east on the north and south edges and south to north on the west
+The slot lists (``pinorder/mesh.txt``, ``phy.txt`` and ``ring.txt``) are written by
+``flow/floorplan.tcl``, and ``pinorder/*_positions.txt`` by ``scripts/pin_orders.tcl``, which
+gives each pin's edge, slot, layer, centre and width in um from the block's origin. Both count
+along the edge, west to east on the north and south edges and south to north on the west
 and east edges. The PHY, the mesh and the neighbouring channels take their pin order from them.
 The floorplan check fails when the committed files differ from those of the floorplan. A chain
 counts as northern when it starts north of the macro rows, and the split follows the cell area

@@ -251,10 +251,13 @@ Cycle Action
 
 The send-ready flag is computed in the cycle before the claim from the slot map, the read-return
 and FIFO space and the picks of that cycle, so a pick that would collide with the SEND clears it.
-The testbench measures 4 cycles at worst (``persistent``, 24 XREADs without contention, in RTL
-and on the routed netlist), one more than the table, so the bound keeps one cycle of margin. The
-case that takes the fourth cycle has not been traced. The ready count never exceeds 32, one for
-each read ID.
+The testbench measures 4 cycles (``persistent``, 24 XREADs without contention, in RTL and on the
+routed netlist), one more than the table, so the bound keeps one cycle of margin. The table is the
+plan, and the RTL has one register more on this path. The claim of cycle 1 is loaded into the
+scheduler's issue register, as a pick is, and then passes the DFI stage's command register in
+cycle 3, so SEND is at the pins in cycle 4 (runs/bench_latency_mutants.rst). The pipeline model of
+the protocol takes the claim to the pins in 2 cycles, as the table does. The ready count never
+exceeds 32, one for each read ID.
 
 Memories
 --------
@@ -383,9 +386,10 @@ Scan
 ----
 
 The design has full scan, with 32 chains of equal length, mixed across domains and stitched by
-location after the first global placement. In shift every domain runs on scan_clk through its own
-tree, so a DLLx1 lockup latch is placed wherever a chain passes from one tree to another. Within
-a chain the flops of one domain follow each other to keep the latches few. No chain ends on a
+location after the timing-driven placement. In shift every domain runs on scan_clk through its
+own tree, so a DLLx1 lockup latch is placed wherever a chain passes from one tree to another.
+Within a chain the flops of one domain follow each other to keep the latches few, and each hop
+keeps to the flops of one clock net where they stand together. No chain ends on a
 synchronizer's first stage. Clock gates (``mcs_clock_gate``, ICGx1 with SE on scan_en) sit on the
 queue entry fields, the pair matrices, the buffer control clusters and the tracker, so every
 gated flop shifts. The chains as built are described in the floorplan notes.
@@ -595,18 +599,21 @@ ordering         reads and writes, RDIMM and persistent, to one line in every ba
                  XWRITE ahead of a younger XREAD to its line; then random traffic over few rows
 aging            age limit 64; a write beside a row-hit read stream to other bank groups, a SEND beside the
                  same stream, and a hot row against an aged read to another row of its bank; the wait
-                 bounds asserted
+                 bounds asserted; a row hit in entry 0 and a miss to its bank in entry 27 held behind a
+                 write, where the first command to that bank must be the RD
 channel_reset    rst_ctl_n with a write line owed, with the queue full and 32 read IDs outstanding, and
-                 with ck_ctl stopped while the reset is pulsed; the status-1 completion; a command
-                 accepted in the first cycle after the reset
+                 with ck_ctl stopped while the reset is pulsed; the status-1 completion, also with a
+                 completion held by the host across the reset; a command accepted in the first cycle
+                 after the reset
 reset_sweep      rst_ctl_n swept in 50 ps steps across one ck_ctl period, each time with commands in flight
 host_reset       rst_mesh_n with the queue full and 32 read IDs outstanding, tags reused at once, a
                  command accepted in the first cycle after the reset
 config           register defaults and an unused address; LOAD of new latencies and timing under a read
                  stream; rst_cfg_n in mid-request and mid-traffic, staged registers back to defaults and
                  channel enable kept; every timing field at 3 (t_rrd_s at 2) under same-group streams
-                 and row misses
-random           every op over eight bank groups with refresh, host idles and ready drops (``+seed=2``)
+                 and row misses; five LOADs under a read stream with read latency 14 to 26
+random           every op over eight bank groups with refresh, host idles and ready drops (``+seed=2``);
+                 t_refi of 100 with refresh owed, each REFab gap within t_rfc + t_rp + 8
 ================ =========================================================================================
 
 Latency figures

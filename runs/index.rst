@@ -6,7 +6,8 @@ uncertainty (ideal clocks before the clock tree). Area is the synthesized cell c
 area, then the placed instance count (taps, ties and scan buffers included). Figures resting on
 the typical-only SRAM views are estimates.
 
-Testbench runs that decided something are recorded apart: `fourstate_bench`_.
+Testbench runs that decided something are recorded apart: `fourstate_bench`_ and
+`bench_latency_mutants`_.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +143,4 @@ Testbench runs that decided something are recorded apart: `fourstate_bench`_.
 .. _place_rc_target: place_rc_target.rst
 .. _route_local_key: route_local_key.rst
 .. _signoff_local_key: signoff_local_key.rst
+.. _bench_latency_mutants: bench_latency_mutants.rst

@@ -1121,6 +1121,7 @@ module thirsk_mcs_tb;
     realtime accepted;
     int bound;
     int waited;
+    bit found;
     value = default_timing();
     value.age_limit = 64;
     initialize(0, value);
@@ -1158,6 +1159,34 @@ module thirsk_mcs_tb;
     $display("BENCH aged row opened %0d cycles after acceptance (bound %0d)", int'((watch_time - accepted) / ctl_period), bound);
     if ((watch_time - accepted) / ctl_period > bound) fail("hot row held off an aged entry past the age limit");
     wait_idle(30000);
+
+    // A pending row hit holds back a PRE to its bank. From an empty queue the row hit takes entry 0
+    // and the miss to its bank entry 27, with 26 row hits to other banks between them. A write just
+    // ahead holds every read of the subchannel for t_wtr_s, so the hit waits long enough for a PRE.
+    value = default_timing();
+    value.t_wtr_s = 63;
+    value.t_wtr_l = 63;
+    load(value);
+    open_rows(0, 740);
+    watch_for(0, DFI_WR, 7, 1, -1);
+    send(OP_WR, 0, 7, 1, 760, 0);
+    wait_watch(2000, "write ahead of the held reads");
+    recorded_a.delete();
+    record_on = 1;
+    send(OP_RD, 0, 0, 0, 740, 5);
+    for (int index = 0; index < 26; index++) send(OP_RD, 0, 1 + index % 6, 0, 741 + index % 6, index);
+    send(OP_RD, 0, 0, 0, 750, 6);
+    wait_idle(20000);
+    record_on = 0;
+    found = 0;
+    foreach (recorded_a[index]) begin
+      if (!found && recorded_a[index].group == 0 && recorded_a[index].bank == 0) begin
+        found = 1;
+        if (recorded_a[index].kind != DFI_RD) fail($sformatf("%s to BG0 B0 of A ahead of the pending row hit", kind_name(recorded_a[index].kind)));
+      end
+    end
+    if (!found) fail("no command to BG0 B0 of A after the pending row hit was queued");
+    load(default_timing());
   endtask
 
   // CHANNEL RESET: owed lines, full queue, stopped clock
@@ -1167,6 +1196,7 @@ module thirsk_mcs_tb;
     realtime accepted;
     int earlier;
     int first;
+    int waited;
     initialize(0, default_timing());
     u_source.lines_after_commands = 1;
 
@@ -1182,6 +1212,23 @@ module thirsk_mcs_tb;
     start_channel(0);
     send(OP_WR, 0, 1, 1, 50, 7);
     send(OP_RD, 0, 1, 1, 50, 7);
+    wait_idle(10000);
+
+    // The host holds a completion across the reset, so the status-1 completion must wait for it.
+    u_sink.hold_completions = 1;
+    send(OP_WR, 0, 2, 1, 52, 3);
+    waited = 0;
+    while (host_cpl_valid !== 1'b1 && waited < 2000) begin
+      wait_mesh(1);
+      waited++;
+    end
+    if (host_cpl_valid !== 1'b1) fail("write completion never presented before the channel reset");
+    earlier = u_scoreboard.reset_completions;
+    channel_reset_pulse(0.2, 6);
+    wait_mesh(100);
+    u_sink.hold_completions = 0;
+    wait_reset_completion(earlier);
+    start_channel(0);
     wait_idle(10000);
 
     // Staged values written without LOAD must reach the working copy through the reload after the reset.
@@ -1279,6 +1326,7 @@ module thirsk_mcs_tb;
   // CONFIGURATION: defaults, LOAD under traffic, register-port reset
   task automatic test_config();
     timing_t value;
+    timing_t stepped;
     logic [31:0] data;
     for (logic [11:0] address = REG_TIMING0; address <= REG_AGE; address++) begin
       read_register(address, data);
@@ -1320,6 +1368,19 @@ module thirsk_mcs_tb;
     wait_ctl(300);
     load(default_timing());
     wait_idle(20000);
+
+    // LOADs under a read stream, with the read latency in force stepped by three cycles (3.5 ns) from
+    // 14 to 26. The wait for quiet then moves across more than one ck_cfg period, which the handshake
+    // must not notice.
+    for (int step = 1; step <= 5; step++) begin
+      stepped = default_timing();
+      if (step < 5) stepped.read_latency = 14 + 3 * step;
+      for (int index = 0; index < 800; index++) send(OP_RD, index % 2, (index / 2) % 8, 0, 900 + (index / 2) % 8, index % 127);
+      wait_ctl(50);
+      $display("BENCH LOAD %0d under a read stream, read latency %0d in force", step, timing_in_force.read_latency);
+      load(stepped);
+      wait_idle(20000);
+    end
     load(value);
 
     // register-port reset in mid-traffic and mid-request
@@ -1388,6 +1449,47 @@ module thirsk_mcs_tb;
     load(default_timing());
   endtask
 
+  // REFRESH SPACING: the largest gap between REFabs of each subchannel over count gaps
+  task automatic refresh_gaps(input int count, input int bound);
+    int last [2];
+    int seen [2];
+    int counts [2];
+    int now;
+    int worst;
+    int waited;
+    last = '{-1, -1};
+    seen = '{0, 0};
+    counts = '{u_checker_a.refreshes, u_checker_b.refreshes};
+    worst = 0;
+    waited = 0;
+    while ((seen[0] < count || seen[1] < count) && waited < 4 * count * bound) begin
+      wait_ctl(1);
+      waited++;
+      for (int subchannel = 0; subchannel < 2; subchannel++) begin
+        now = subchannel ? u_checker_b.refreshes : u_checker_a.refreshes;
+        if (now != counts[subchannel]) begin
+          counts[subchannel] = now;
+          if (last[subchannel] >= 0 && seen[subchannel] < count) begin
+            seen[subchannel]++;
+            worst = larger(worst, ctl_cycle - last[subchannel]);
+          end
+          last[subchannel] = ctl_cycle;
+        end
+      end
+    end
+    $display("BENCH owed refresh: largest REFab gap %0d cycles over %0d and %0d gaps (bound %0d)", worst, seen[0], seen[1], bound);
+    if (seen[0] < count || seen[1] < count) fail($sformatf("only %0d and %0d REFab gaps seen with refresh owed", seen[0], seen[1]));
+    if (worst > bound) fail($sformatf("REFab gap of %0d cycles with a refresh owed, bound %0d", worst, bound));
+  endtask
+
+  task automatic refresh_interval(input timing_t value);
+    write_register(REG_CTRL, CTRL_DFI_RESET_RELEASE | CTRL_ENABLE);
+    refresh_enabled = 0;
+    load(value);
+    write_register(REG_CTRL, CTRL_DFI_RESET_RELEASE | CTRL_ENABLE | CTRL_REFRESH);
+    refresh_enabled = 1;
+  endtask
+
   // RANDOM: every op over a wide set of addresses, refresh on
   task automatic test_random();
     timing_t value;
@@ -1411,6 +1513,16 @@ module thirsk_mcs_tb;
     limit = (ctl_cycle - start) / value.t_refi + 2;
     $display("BENCH REFab A %0d B %0d in %0d cycles (at most %0d)", u_checker_a.refreshes - first_a, u_checker_b.refreshes - first_b, ctl_cycle - start, limit);
     if (u_checker_a.refreshes - first_a > limit || u_checker_b.refreshes - first_b > limit) fail("REFab issued more often than once per t_refi");
+
+    // A refresh that falls due during another one is owed, not dropped. With t_refi shorter than a
+    // refresh sequence the REFabs follow each other at t_rfc and t_rp plus the few cycles of the
+    // sequence (drain, settle, PREab). Refresh is off while t_refi changes, so that the new interval
+    // starts at once.
+    value.t_refi = 100;
+    refresh_interval(value);
+    refresh_gaps(8, value.t_rfc + value.t_rp + 8);
+    value.t_refi = 700;
+    refresh_interval(value);
   endtask
 
   task automatic run_test();
