@@ -13,7 +13,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 .PHONY: all synth floorplan place check-place check-floorplan equivalence early test model signoff clean FORCE \
-        cts route eco finish views checks
+        cts route eco finish views checks pick-loop
 
 all: place
 
@@ -305,9 +305,15 @@ checks: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_DIR)/$(TOP)_ss.spef
 	grep -E '^(FIGURE|FAIL)' $(CHECK_DIR)/macro_spacing.log || failed=1; \
 	exit $$failed
 
+# PICK LOOP on a placed or routed stage (STAGE, and SPEF for another extraction)
+pick-loop: $(FINAL_DEF) $(FINAL_DIR)/$(TOP)_ss.spef
+	@mkdir -p $(CHECK_DIR)
+	@STAGE=$(or $(STAGE),final) $(BACKEND_ENV) $(PNR) scripts/check_pick_loop.tcl > $(CHECK_DIR)/pick_loop.log 2>&1; \
+	status=$$?; grep -E '^(FIGURE|FAIL)' $(CHECK_DIR)/pick_loop.log || status=1; exit $$status
+
 # The back-end stages take their thread count from here, not from the front end's.
 $(BUILD)/cts/inputs.sha $(CTS_DEF) $(BUILD)/route/inputs.sha $(ROUTE_DEF) $(BUILD)/eco/inputs.sha $(ECO_DEF) \
-$(FINAL_DIR)/inputs.sha $(FINAL_DEF) checks: private PNR_THREADS := $(BACKEND_THREADS)
+$(FINAL_DIR)/inputs.sha $(FINAL_DEF) checks pick-loop: private PNR_THREADS := $(BACKEND_THREADS)
 
 # EQUIVALENCE of the placed netlist with the RTL, in functional mode
 EQ_DIR := $(BUILD)/eq
@@ -373,7 +379,7 @@ include tb/latency/latency.mk
 SIGNOFF_FLAGS ?=
 signoff: finish views
 	@failed=0; \
-	for target in checks check-views scan-shift fourstate fourstate-netlist latency; do $(MAKE) --no-print-directory $$target || failed=1; done; \
+	for target in checks pick-loop check-views scan-shift fourstate fourstate-netlist latency; do $(MAKE) --no-print-directory $$target || failed=1; done; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
 	exit $$failed
 
