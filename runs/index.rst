@@ -129,6 +129,42 @@ Testbench runs that decided something are recorded apart: `fourstate_bench`_ and
      - as route_local_key
      - 116 M4.S.2 markers at register-file pins; LVS met
      - as route_local_key
+   * - `hold_causes`_
+     - 40b79c2, flow of 93d8828
+     - trees, route and ECO without the route stage's hold repair
+     - +38.7 after ECO (flow)
+     - 0
+     - met, +5.3 ps at FF; 4,796 hold cells, 1.92%
+     - 123 tracks at global route
+     - 0 router markers
+     - as route_local_key
+   * - `drc_regfile_pins`_
+     - 40b79c2, flow of 93d8828
+     - DRC of the finished GDS, M4.S.2 over the whole die
+     - --
+     - --
+     - --
+     - --
+     - 1,040 M4.S.2 pairs, all inside the register-file view; 0 with a top shape
+     - --
+   * - `place_pick_loop`_
+     - 40b79c2, working tree before ce0b914
+     - placement, three attempts and five seeds
+     - +92.2 / +86.2 (chosen order, seed 1)
+     - 0
+     - not run at placement
+     - 86 tracks (chosen order, seed 1)
+     - not run
+     - loop 960.1 ps, 18 stages
+   * - `route_scan_leaves`_
+     - 40b79c2, flow of d51738a
+     - flow to GDS and views, own checks
+     - +47.5 / +46.0 (extracted)
+     - 0
+     - met at SS, TT and FF in both modes, worst +5.1 ps; 3,445 hold cells, 1.45%
+     - 128 tracks, 90 after repair
+     - 0 router markers
+     - 21,627 um2 of cells, 61.9% utilization
 
 .. _synth_q48: synth_q48.rst
 .. _place_chain_order: place_chain_order.rst
@@ -144,3 +180,7 @@ Testbench runs that decided something are recorded apart: `fourstate_bench`_ and
 .. _route_local_key: route_local_key.rst
 .. _signoff_local_key: signoff_local_key.rst
 .. _bench_latency_mutants: bench_latency_mutants.rst
+.. _hold_causes: hold_causes.rst
+.. _drc_regfile_pins: drc_regfile_pins.rst
+.. _place_pick_loop: place_pick_loop.rst
+.. _route_scan_leaves: route_scan_leaves.rst
