@@ -40,24 +40,29 @@ Scan as built
 -------------
 
 After the floorplan every DFFHQN flop is replaced by its SDFH twin in place. The six reset
-synchronizer flops (DFFASRHQNx1) stay out of the chains. After a first global placement the scan
-flops are cut south to north into 32 chains of equal length. In each chain the flops of one clock
-domain follow each other in columns, and a DLLx1 lockup latch on the launching flop's clock is
-placed wherever the chain changes domain. scan_en drives all SE pins through a buffer tree of
+synchronizer flops (DFFASRHQNx1) stay out of the chains. After the timing-driven placement the
+scan flops are cut south to north into 32 chains of equal length. In each chain the flops of one
+clock domain follow each other in columns, and a DLLx1 lockup latch on the launching flop's clock
+is placed wherever the chain changes domain. scan_en drives all SE pins through a buffer tree of
 fanout 24.
 
-======================== ==================
-Item                     runs/place_q32.rst
-======================== ==================
-scan flops               21,441
-chain length             670 to 671
-lockup latches           28
-scan_en tree buffers     973 in 3 levels
-======================== ==================
+======================== ==========================
+Item                     runs/route_scan_leaves.rst
+======================== ==========================
+scan flops               21,958
+chain length             686 to 687
+lockup latches           25
+scan_en tree buffers     1,004 in 3 levels
+======================== ==========================
 
 Within a chain the flops are ordered by column first and by height within a column. Ordering by
 height alone made every hop cross the die, and the scan nets then doubled the horizontal wire of
-the whole block (runs/place_chain_order.rst).
+the whole block (runs/place_chain_order.rst). Within that order each hop goes to the nearest of
+the next 12 flops, where a change of clock net counts as 3 um more, so that hops stay behind one
+clock gate where its flops stand together. Hops between clock-gate groups took nearly every scan
+hold cell (runs/hold_causes.rst), and the order cut those cells from 2,363 to 913
+(runs/route_scan_leaves.rst). The chains are stitched after the timing-driven placement, so the
+scan wires take no part in it (runs/place_pick_loop.rst).
 
 Placement
 ---------

@@ -43,13 +43,13 @@ Clocks
 ========== ========= ========================================= ============== ===========
 Clock      Period    Source on the chip                        Insertion, SS  Skew, SS
 ========== ========= ========================================= ============== ===========
-ck_ctl     1.176 ns  PHY PLL, the DFI clock at 1:4             329.4 ps       31.3 ps
-ck_mesh    0.909 ns  mesh clock                                259.5 ps       14.0 ps
-ck_cfg     10 ns     100 MHz clock of the register requester   not recorded   not recorded
-scan_clk   10 ns     tester, shift only                        not recorded   not recorded
+ck_ctl     1.176 ns  PHY PLL, the DFI clock at 1:4             322.0 ps       27.6 ps
+ck_mesh    0.909 ns  mesh clock                                266.8 ps       25.5 ps
+ck_cfg     10 ns     100 MHz clock of the register requester   151.9 ps       3.3 ps
+scan_clk   10 ns     tester, shift only                        333.7 ps       31.0 ps
 ========== ========= ========================================= ============== ===========
 
-Insertion and skew come from the second pass of ``runs/route_local_key.rst``.
+Insertion and skew come from ``runs/route_scan_leaves.rst``.
 
 * The three functional clocks are asynchronous to each other. The block makes every crossing
   between them itself, so the chip needs no phase relation between them.
@@ -317,10 +317,10 @@ patterns must take both from there.
 ==================================== ================================ ===========================
 Figure                               Value                            Run
 ==================================== ================================ ===========================
-chains                               32                               runs/signoff_local_key.rst
-chain length                         686 and 687 flops                runs/signoff_local_key.rst
-scan flops                           21,958                           runs/signoff_local_key.rst
-lockup latches, scan_en buffers      not recorded for this layout     none
+chains                               32                               runs/route_scan_leaves.rst
+chain length                         686 and 687 flops                runs/route_scan_leaves.rst
+scan flops                           21,958                           runs/route_scan_leaves.rst
+lockup latches, scan_en buffers      25, 1,004 in 3 levels            runs/route_scan_leaves.rst
 ==================================== ================================ ===========================
 
 Only the shift mode is constrained and timed. No capture mode is defined and no test patterns
