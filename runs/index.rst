@@ -156,6 +156,15 @@ Testbench runs that decided something are recorded apart: `fourstate_bench`_ and
      - 86 tracks (chosen order, seed 1)
      - not run
      - loop 960.1 ps, 18 stages
+   * - `signoff_audit`_
+     - 40b79c2, flow of 93d8828
+     - clocks, sdc, constrained and exceptions alone, 8,511 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - as route_local_key
    * - `route_scan_leaves`_
      - 40b79c2, flow of d51738a
      - flow to GDS and views, own checks
@@ -184,3 +193,4 @@ Testbench runs that decided something are recorded apart: `fourstate_bench`_ and
 .. _drc_regfile_pins: drc_regfile_pins.rst
 .. _place_pick_loop: place_pick_loop.rst
 .. _route_scan_leaves: route_scan_leaves.rst
+.. _signoff_audit: signoff_audit.rst
