@@ -174,7 +174,15 @@ Testbench runs that decided something are recorded apart: `fourstate_bench`_ and
      - 128 tracks, 90 after repair
      - 0 router markers
      - 21,627 um2 of cells, 61.9% utilization
-
+   * - `signoff_final`_
+     - 40b79c2, flow of d51738a
+     - whole sign-off, both modes, with --record
+     - +46.0 (worst of both, sign-off extraction)
+     - 0
+     - +2.9 ps at FF (sign-off extraction)
+     - as route_scan_leaves
+     - 116 M4.S.2 markers in the register-file view; LVS met
+     - 15,548 um2 of standard cells and 5,852 um2 of macros (sign-off), 61.9% utilization
 .. _synth_q48: synth_q48.rst
 .. _place_chain_order: place_chain_order.rst
 .. _place_q48: place_q48.rst
@@ -194,3 +202,4 @@ Testbench runs that decided something are recorded apart: `fourstate_bench`_ and
 .. _place_pick_loop: place_pick_loop.rst
 .. _route_scan_leaves: route_scan_leaves.rst
 .. _signoff_audit: signoff_audit.rst
+.. _signoff_final: signoff_final.rst
