@@ -73,14 +73,16 @@ The shift constraint fix
 Cutting setup as well from the functional inputs in shift (``set_false_path -from`` in place of
 ``-hold``) was tried on a copy of the project. Its placement equals this one, and the later
 stages differ: ck_ctl +45.8 ps and ck_mesh +44.9 ps at SS, hold +5.1 ps at FF in both modes,
-3,429 hold cells and 0 router markers (the flow's own figures). It has not been signed off, and
-the committed constraints are the ones this run judged.
+3,429 hold cells and 0 router markers (the flow's own figures). The sign-off's early check on
+its placement passed sdc, constrained (19 of 19 items, port_hold included) and exceptions, with
+94,171 timed endpoints. It has not been signed off, and the committed constraints are the ones
+this run judged.
 
 What was not checked
 --------------------
 
 * The verdict of a whole run with the current pending list. Its rows now match what failed here.
-* The fix above beyond the flow's own figures and the early check.
+* The fix above beyond the flow's own figures and the early check of its placement.
 * IR drop at the slow corner (the sign-off judges the typical one).
 
 .. _route_scan_leaves: route_scan_leaves.rst
