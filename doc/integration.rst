@@ -122,10 +122,10 @@ An output wire on the chip that loads more than 5 fF needs a buffer near the pin
 scan_out are timed in the functional mode only so that no endpoint is left unconstrained, and
 carry nothing there.
 
-The sign-off's port and clock audit, which checks that the registers on port paths sit near the
-mean arrival, did not finish on the routed design (``runs/signoff_local_key.rst``). Setup and
-hold at the ports are met as part of the slack check of the same run. Port slack for each
-interface is not recorded in ``runs/`` yet.
+The sign-off's port and clock audit holds the registers on port paths near the mean arrival.
+On the routed design they lie within 15.3 ps of it, against 5% of each clock's period, and setup
+and hold at the ports are met as part of the slack check of the same run
+(``runs/signoff_final.rst``). Port slack for each interface is not recorded in ``runs/`` yet.
 
 Pins
 ----
@@ -201,10 +201,10 @@ the share of each level must be agreed and the block's grid measured again.
 ================================ =========================== ===========================
 Figure                           Value                       Run
 ================================ =========================== ===========================
-static drop, VDD                 17.9 mV, 2.56% (estimate)   runs/signoff_local_key.rst
-static drop, VSS                 18.9 mV, 2.70% (estimate)   runs/signoff_local_key.rst
-power, workload run at TT        194.1 mW (estimate)         runs/signoff_local_key.rst
-of which the 21 register files   165.1 mW (estimate)         runs/signoff_local_key.rst
+static drop, VDD                 17.9 mV, 2.56% (estimate)   runs/signoff_final.rst
+static drop, VSS                 19.0 mV, 2.71% (estimate)   runs/signoff_final.rst
+power, workload run at TT        193.7 mW (estimate)         runs/signoff_final.rst
+of which the 21 register files   165.1 mW (estimate)         runs/signoff_final.rst
 ================================ =========================== ===========================
 
 The drop and power were computed at TT (0.7 V) from the workload run's activity on the routed
@@ -331,11 +331,10 @@ Open items for integration
 --------------------------
 
 * The design is not signed off (README).
-* The sign-off's port and clock audit did not finish on the routed design, so the placement of
-  the port registers around the mean clock arrival has not been judged
-  (``runs/signoff_local_key.rst``).
-* DRC rule M4.S.2 leaves 116 markers at register-file pins in the block's GDS
-  (``runs/signoff_local_key.rst``).
+* The shift constraints cut hold but not setup from the functional inputs, which the sign-off's
+  constrained check refuses; the fix is built but not signed off (``runs/signoff_final.rst``).
+* DRC rule M4.S.2 leaves 116 markers in the sampled windows, all inside the kit's register-file
+  view, where each signal pin lies 24 nm from a supply rail end (``runs/drc_regfile_pins.rst``).
 * The static drop at SS and the port slack of each interface have not been recorded.
 * Every figure from the register files' views (macro timing, hold buffers at the macro pins,
   power and drop) is an estimate.
