@@ -210,8 +210,10 @@ of which the 21 register files   165.1 mW (estimate)         runs/signoff_final.
 The drop and power were computed at TT (0.7 V) from the workload run's activity on the routed
 netlist, which is the corner at which the sign-off judges the 3% limit (21 mV). The register
 files' power is their Liberty's internal power plus the 2.5 mW for each macro that the locked
-limits add. No drop was computed at SS (0.63 V), where 3% is 18.9 mV and VSS already reached
-that figure at TT. At the TT figure twelve channels draw about 2.3 W.
+limits add. At SS (0.63 V) the drop is 19.7 mV (3.13%) on VDD and 21.0 mV (3.33%) on VSS, over
+3% at the register-file macros, with 188.9 mW (``runs/signoff_final.rst``). A chip grid that feeds
+the block only every 20 um leaves the block over 3% at the slow corner. At the TT figure twelve
+channels draw about 2.3 W.
 
 Register port
 -------------
@@ -335,6 +337,7 @@ Open items for integration
   constrained check refuses; the fix is built but not signed off (``runs/signoff_final.rst``).
 * DRC rule M4.S.2 leaves 116 markers in the sampled windows, all inside the kit's register-file
   view, where each signal pin lies 24 nm from a supply rail end (``runs/drc_regfile_pins.rst``).
-* The static drop at SS and the port slack of each interface have not been recorded.
+* The static drop at SS is 3.13% on VDD and 3.33% on VSS, over 3% (``runs/signoff_final.rst``).
+* The port slack of each interface has not been recorded.
 * Every figure from the register files' views (macro timing, hold buffers at the macro pins,
   power and drop) is an estimate.

@@ -78,12 +78,31 @@ its placement passed sdc, constrained (19 of 19 items, port_hold included) and e
 94,171 timed endpoints. It has not been signed off, and the committed constraints are the ones
 this run judged.
 
+IR drop at the slow corner
+--------------------------
+
+The sign-off judges IR drop at the typical corner. A copy of the configuration with
+``corner = "SS"`` in its ``[power]`` table ran the power and ir checks alone on the same layout
+(1,719 s):
+
+::
+
+   PASS  power        5 of 5 items passed, 1191 s
+   FAIL  ir           0 of 2 items passed, 1714 s
+         fail drop/VDD: 3.134 % (at most 3), 19.7 mV at u_scheduler.u_queue.u_payload.u_macro
+         fail drop/VSS: 3.3335 % (at most 3), 21 mV at u_read_buffer.g_macro[8].u_sram.u_macro
+
+At SS the workload draws 188.9 mW against 193.7 mW at TT, so the drop in millivolts is about
+the same (19.7 and 21.0 mV against 17.9 and 19.0 mV), but against 0.63 V it is over 3%. The worst
+points are register-file macros, whose 2.5 mW each is the estimate that the limits add. More feed
+points (the chip's M8 straps at 10 um rather than 20 um) or wider straps over the macro rows
+would take it back under 3%; neither was tried.
+
 What was not checked
 --------------------
 
 * The verdict of a whole run with the current pending list. Its rows now match what failed here.
 * The fix above beyond the flow's own figures and the early check of its placement.
-* IR drop at the slow corner (the sign-off judges the typical one).
 
 .. _route_scan_leaves: route_scan_leaves.rst
 .. _signoff_local_key: signoff_local_key.rst
