@@ -1299,6 +1299,10 @@ module thirsk_mcs_tb;
   // HOST RESET: full queue and 32 read IDs outstanding, tags reused at once
   task automatic test_host_reset();
     int first;
+    int earlier;
+    int waited;
+    logic [15:0] tag;
+    realtime accepted;
     initialize(0, default_timing());
     open_rows(0, 90);
     fill_queue();
@@ -1321,6 +1325,35 @@ module thirsk_mcs_tb;
     if (u_source.first_cycle_accepts == first) fail("no command was accepted in the first cycle after the host reset");
     random_traffic(300, 8, 2, 8, 90);
     wait_idle(30000);
+
+    // host reset while an owed line is being discarded
+    // The line stays held, so the channel reset stays in its last step with host_wdata_ready high
+    // when rst_mesh_n falls. The scoreboard fails a ready seen from the fourth edge of the host reset.
+    u_source.hold_lines = 1;
+    issue(OP_WR, 0, 1, 1, 92, 5, tag);
+    wait_accepted(tag, accepted);
+    wait_ctl(30);
+    earlier = u_scoreboard.reset_completions;
+    channel_reset_pulse(0.2, 6);
+    wait_reset_completion(earlier);
+    waited = 0;
+    while (host_wdata_ready !== 1'b1 && waited < 2000) begin
+      wait_mesh(1);
+      waited++;
+    end
+    if (host_wdata_ready !== 1'b1) fail("host_wdata_ready never rose to take the owed line after the channel reset");
+    wait_mesh(8);
+    if (host_wdata_ready !== 1'b1) fail("host_wdata_ready fell with the owed line still held");
+    @(negedge ck_mesh);
+    rst_mesh_n = 0;
+    wait_mesh(6);
+    @(negedge ck_mesh);
+    rst_mesh_n = 1;
+    u_source.hold_lines = 0;
+    start_channel(0);
+    send(OP_WR, 0, 1, 1, 92, 5);
+    send(OP_RD, 0, 1, 1, 92, 5);
+    wait_idle(10000);
   endtask
 
   // CONFIGURATION: defaults, LOAD under traffic, register-port reset
@@ -1408,7 +1441,102 @@ module thirsk_mcs_tb;
     load(default_timing());
     random_traffic(200, 4, 2, 4, 960);
     wait_idle(20000);
+    act_after_clear();
     small_values();
+  endtask
+
+  // ACT AFTER A SAME-BANK COLUMN PICK
+  // From an empty queue a miss to one bank of A takes entry 0, a second miss to that bank entry 7,
+  // a miss to another bank of the same group entry 24 and a read to the row of entry 0 entry 25,
+  // with reads to one bank of B in the entries between. Four ACTs on each subchannel just before
+  // hold every ACT for t_faw, so they all wait together. Entry 0 opens its row, and the row hit of
+  // entry 25 holds back the PRE of entry 7 until entry 7 ages. The rounds step the age limit so that
+  // in one of them the PRE and the RD of entry 25 are ready in the same cycle. The RD wins and clears
+  // the PRE, so the next cycle is free for the ACT of entry 24, which t_rrd_l holds until then.
+  task automatic act_after_clear();
+    timing_t value;
+    int read_at;
+    int act_at;
+    int legal;
+    int acts [$];
+    int checked;
+    checked = 0;
+    value = default_timing();
+    value.t_rcd = 3;
+    value.t_rp = 3;
+    value.t_ras = 3;
+    value.t_rtp = 3;
+    value.t_ccd_l = 3;
+    value.t_rrd_s = 2;
+    value.t_rrd_l = 8;
+    value.t_faw = 60;
+    for (int round = 0; round < 8; round++) begin
+      value.age_limit = 38 + round;
+      load(value);
+      recorded_a.delete();
+      record_on = 1;
+
+      // four ACTs on each subchannel
+      for (int step = 0; step < 4; step++) begin
+        send(OP_RD, 0, 4 + step, 0, 6000 + round, 1);
+        send(OP_RD, 1, 4 + step, 0, 6000 + round, 1);
+      end
+      watch_for(0, DFI_ACT, 7, 0, 6000 + round);
+      wait_watch(500, "fourth ACT of A");
+
+      // entries 0, 7, 24 and 25 on A, the rest on one bank of B
+      send(OP_RD, 0, round, 2, 6100, 1);
+      for (int index = 1; index < 24; index++) begin
+        if (index == 7) send(OP_RD, 0, round, 2, 6101, 2);
+        else send(OP_RD, 1, round, 2, 6102, index);
+      end
+      send(OP_RD, 0, round, 3, 6103, 3);
+      send(OP_RD, 0, round, 2, 6100, 4);
+      wait_idle(5000);
+      record_on = 0;
+
+      // only the banks that the round names
+      foreach (recorded_a[index]) begin
+        if (recorded_a[index].kind inside {DFI_ACT, DFI_PREPB, DFI_RD, DFI_WR} &&
+            !(recorded_a[index].group == round && recorded_a[index].bank inside {2, 3}) &&
+            !(recorded_a[index].group >= 4 && recorded_a[index].bank == 0)) begin
+          fail($sformatf("round %0d: %s to BG%0d B%0d of A, a bank that no request names", round,
+                         kind_name(recorded_a[index].kind), recorded_a[index].group, recorded_a[index].bank));
+        end
+      end
+
+      // the ACT of entry 24 in the cycle after the RD before it, once legal
+      read_at = -1;
+      act_at = -1;
+      foreach (recorded_a[index]) begin
+        if (act_at < 0 && recorded_a[index].kind == DFI_ACT && recorded_a[index].group == round && recorded_a[index].bank == 3)
+          act_at = recorded_a[index].cycle;
+      end
+      if (act_at < 0) begin
+        fail($sformatf("round %0d: no ACT to BG%0d B3 of A", round, round));
+        continue;
+      end
+      acts.delete();
+      foreach (recorded_a[index]) begin
+        if (recorded_a[index].cycle < act_at) begin
+          if (recorded_a[index].kind == DFI_RD) read_at = recorded_a[index].cycle;
+          if (recorded_a[index].kind == DFI_ACT) acts.push_back(index);
+        end
+      end
+      legal = 0;
+      if (acts.size() >= 1) legal = recorded_a[acts[$]].cycle + ((recorded_a[acts[$]].group == round) ? value.t_rrd_l : value.t_rrd_s);
+      if (acts.size() >= 4) legal = larger(legal, recorded_a[acts[acts.size() - 4]].cycle + value.t_faw);
+      if (read_at >= 0 && legal + ROW_SLACK <= read_at + 1) begin
+        checked++;
+        if (act_at != read_at + 1) begin
+          fail($sformatf("round %0d: ACT to BG%0d B3 of A %0d cycles after the RD before it, legal %0d cycles before it, 1 expected",
+                         round, round, act_at - read_at, act_at - legal));
+        end
+      end
+    end
+    $display("BENCH ACT after a column command: %0d of 8 rounds checked", checked);
+    if (checked == 0) fail("no round put a legal ACT right behind a column command");
+    load(default_timing());
   endtask
 
   // SMALL VALUES: every timing field at 3 (t_rrd_s at its floor of 2), one bank group per subchannel
