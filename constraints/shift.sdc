@@ -66,9 +66,9 @@ set_output_delay {*}$tester -max 5000 $functional_outputs
 set_output_delay {*}$tester -min 0 $functional_outputs
 
 # While the chains shift, scan_en holds every scan flop on its scan input, so the functional
-# inputs reach only D pins and macro pins whose values no chain takes. Their hold is not
-# checked in this mode. The scan shift test drives them with new random values at every edge.
-set_false_path -hold -from $functional_inputs
+# inputs reach only D pins and macro pins whose values no chain takes. They are not timed in
+# this mode. The scan shift test drives them with new random values at every edge.
+set_false_path -from $functional_inputs
 
 # RESETS
 # The reset pins still reach the clear pins of the synchronizers, whose outputs scan_mode holds

@@ -325,6 +325,10 @@ scan flops                           21,958                           runs/route
 lockup latches, scan_en buffers      25, 1,004 in 3 levels            runs/route_scan_leaves.rst
 ==================================== ================================ ===========================
 
+While the chains shift, the functional inputs are not timed and their values are ignored, so
+the tester may change them at any time. ``make scan-shift`` drives them with new random values at
+each falling edge of scan_clk.
+
 Only the shift mode is constrained and timed. No capture mode is defined and no test patterns
 have been generated, so capture timing and fault coverage are open. In the functional mode
 scan_mode and scan_en must be tied to 0.

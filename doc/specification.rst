@@ -522,10 +522,14 @@ cfg            ck_cfg      5 ns                    about 4.7 ns
 scan_in, out   scan_clk    5 ns, shift mode only   about 4.7 ns
 ============== =========== ======================= =========================================
 
-scan_en has the same 5 ns budget in shift. scan_mode is static and set by case analysis in both
-modes. The reset pins reach only the synchronizers' asynchronous pins, so they are timed from the
-pin to nothing else. Their only exception is a false path to those pins, with the reason that the
-synchronizer exists to take an assertion at any time.
+scan_en has the same 5 ns budget in shift. The functional outputs are timed in shift as well,
+on scan_clk with the tester's 5 ns. Paths from the functional inputs are cut in shift, setup and
+hold together, because scan_en holds every scan flop on its scan input and no chain takes what
+those inputs reach. A hold cut alone is refused by the sign-off for a port whose setup is timed,
+and so is an input window that opens only after the clock edge. scan_mode is static and set by
+case analysis in both modes. The reset pins reach only the synchronizers' asynchronous pins, so
+they are timed from the pin to nothing else. Their only exception is a false path to those pins,
+with the reason that the synchronizer exists to take an assertion at any time.
 
 host_rdata_ready and host_cpl_ready have about 400 ps to reach about 700 load enables, which is a
 buffer tree of four to five levels across the north band.
