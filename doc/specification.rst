@@ -487,8 +487,8 @@ Layer Direction     Width    Pitch    Use
 M1    horizontal    0.018    rows     rails
 M2    horizontal    0.018    rows     rails
 M5    vertical      0.12     5.4      straps
-M6    horizontal    0.288    5.4      straps
-M7    vertical      0.544    10.0     straps and block supply pins
+M6    horizontal    0.416    5.4      straps
+M7    vertical      0.544    5.0      straps and block supply pins
 M5    vertical      0.12     2.16     over each macro, onto its M4 rails
 ===== ============= ======== ======== ===================================
 

@@ -105,7 +105,7 @@ reason = "the last flop of each chain reaches scan_out, which only the shift mod
 [power]
 # Written by scripts/power_sources.py from the floorplan DEF: one feed point where an M8
 # strap of the net crosses one of its M7 straps, every 20 um both ways.
-sources.VDD = [["M7", 8.080, 10.0], ["M7", 8.080, 30.0], ["M7", 8.080, 50.0], ["M7", 8.080, 70.0], ["M7", 8.080, 90.0], ["M7", 8.080, 110.0], ["M7", 8.080, 130.0], ["M7", 8.080, 150.0], ["M7", 28.080, 10.0], ["M7", 28.080, 30.0], ["M7", 28.080, 50.0], ["M7", 28.080, 70.0], ["M7", 28.080, 90.0], ["M7", 28.080, 110.0], ["M7", 28.080, 130.0], ["M7", 28.080, 150.0], ["M7", 48.080, 10.0], ["M7", 48.080, 30.0], ["M7", 48.080, 50.0], ["M7", 48.080, 70.0], ["M7", 48.080, 90.0], ["M7", 48.080, 110.0], ["M7", 48.080, 130.0], ["M7", 48.080, 150.0], ["M7", 68.080, 10.0], ["M7", 68.080, 30.0], ["M7", 68.080, 50.0], ["M7", 68.080, 70.0], ["M7", 68.080, 90.0], ["M7", 68.080, 110.0], ["M7", 68.080, 130.0], ["M7", 68.080, 150.0], ["M7", 88.080, 10.0], ["M7", 88.080, 30.0], ["M7", 88.080, 50.0], ["M7", 88.080, 70.0], ["M7", 88.080, 90.0], ["M7", 88.080, 110.0], ["M7", 88.080, 130.0], ["M7", 88.080, 150.0], ["M7", 108.080, 10.0], ["M7", 108.080, 30.0], ["M7", 108.080, 50.0], ["M7", 108.080, 70.0], ["M7", 108.080, 90.0], ["M7", 108.080, 110.0], ["M7", 108.080, 130.0], ["M7", 108.080, 150.0], ["M7", 128.080, 10.0], ["M7", 128.080, 30.0], ["M7", 128.080, 50.0], ["M7", 128.080, 70.0], ["M7", 128.080, 90.0], ["M7", 128.080, 110.0], ["M7", 128.080, 130.0], ["M7", 128.080, 150.0], ["M7", 148.080, 10.0], ["M7", 148.080, 30.0], ["M7", 148.080, 50.0], ["M7", 148.080, 70.0], ["M7", 148.080, 90.0], ["M7", 148.080, 110.0], ["M7", 148.080, 130.0], ["M7", 148.080, 150.0], ["M7", 168.080, 10.0], ["M7", 168.080, 30.0], ["M7", 168.080, 50.0], ["M7", 168.080, 70.0], ["M7", 168.080, 90.0], ["M7", 168.080, 110.0], ["M7", 168.080, 130.0], ["M7", 168.080, 150.0], ["M7", 188.080, 10.0], ["M7", 188.080, 30.0], ["M7", 188.080, 50.0], ["M7", 188.080, 70.0], ["M7", 188.080, 90.0], ["M7", 188.080, 110.0], ["M7", 188.080, 130.0], ["M7", 188.080, 150.0], ["M7", 208.080, 10.0], ["M7", 208.080, 30.0], ["M7", 208.080, 50.0], ["M7", 208.080, 70.0], ["M7", 208.080, 90.0], ["M7", 208.080, 110.0], ["M7", 208.080, 130.0], ["M7", 208.080, 150.0], ["M7", 228.080, 10.0], ["M7", 228.080, 30.0], ["M7", 228.080, 50.0], ["M7", 228.080, 70.0], ["M7", 228.080, 90.0], ["M7", 228.080, 110.0], ["M7", 228.080, 130.0], ["M7", 228.080, 150.0]]
+sources.VDD = [["M7", 5.580, 10.0], ["M7", 5.580, 30.0], ["M7", 5.580, 50.0], ["M7", 5.580, 70.0], ["M7", 5.580, 90.0], ["M7", 5.580, 110.0], ["M7", 5.580, 130.0], ["M7", 5.580, 150.0], ["M7", 25.580, 10.0], ["M7", 25.580, 30.0], ["M7", 25.580, 50.0], ["M7", 25.580, 70.0], ["M7", 25.580, 90.0], ["M7", 25.580, 110.0], ["M7", 25.580, 130.0], ["M7", 25.580, 150.0], ["M7", 45.580, 10.0], ["M7", 45.580, 30.0], ["M7", 45.580, 50.0], ["M7", 45.580, 70.0], ["M7", 45.580, 90.0], ["M7", 45.580, 110.0], ["M7", 45.580, 130.0], ["M7", 45.580, 150.0], ["M7", 65.580, 10.0], ["M7", 65.580, 30.0], ["M7", 65.580, 50.0], ["M7", 65.580, 70.0], ["M7", 65.580, 90.0], ["M7", 65.580, 110.0], ["M7", 65.580, 130.0], ["M7", 65.580, 150.0], ["M7", 85.580, 10.0], ["M7", 85.580, 30.0], ["M7", 85.580, 50.0], ["M7", 85.580, 70.0], ["M7", 85.580, 90.0], ["M7", 85.580, 110.0], ["M7", 85.580, 130.0], ["M7", 85.580, 150.0], ["M7", 105.580, 10.0], ["M7", 105.580, 30.0], ["M7", 105.580, 50.0], ["M7", 105.580, 70.0], ["M7", 105.580, 90.0], ["M7", 105.580, 110.0], ["M7", 105.580, 130.0], ["M7", 105.580, 150.0], ["M7", 125.580, 10.0], ["M7", 125.580, 30.0], ["M7", 125.580, 50.0], ["M7", 125.580, 70.0], ["M7", 125.580, 90.0], ["M7", 125.580, 110.0], ["M7", 125.580, 130.0], ["M7", 125.580, 150.0], ["M7", 145.580, 10.0], ["M7", 145.580, 30.0], ["M7", 145.580, 50.0], ["M7", 145.580, 70.0], ["M7", 145.580, 90.0], ["M7", 145.580, 110.0], ["M7", 145.580, 130.0], ["M7", 145.580, 150.0], ["M7", 165.580, 10.0], ["M7", 165.580, 30.0], ["M7", 165.580, 50.0], ["M7", 165.580, 70.0], ["M7", 165.580, 90.0], ["M7", 165.580, 110.0], ["M7", 165.580, 130.0], ["M7", 165.580, 150.0], ["M7", 185.580, 10.0], ["M7", 185.580, 30.0], ["M7", 185.580, 50.0], ["M7", 185.580, 70.0], ["M7", 185.580, 90.0], ["M7", 185.580, 110.0], ["M7", 185.580, 130.0], ["M7", 185.580, 150.0], ["M7", 205.580, 10.0], ["M7", 205.580, 30.0], ["M7", 205.580, 50.0], ["M7", 205.580, 70.0], ["M7", 205.580, 90.0], ["M7", 205.580, 110.0], ["M7", 205.580, 130.0], ["M7", 205.580, 150.0], ["M7", 225.580, 10.0], ["M7", 225.580, 30.0], ["M7", 225.580, 50.0], ["M7", 225.580, 70.0], ["M7", 225.580, 90.0], ["M7", 225.580, 110.0], ["M7", 225.580, 130.0], ["M7", 225.580, 150.0]]
 sources.VSS = [["M7", 3.080, 20.0], ["M7", 3.080, 40.0], ["M7", 3.080, 60.0], ["M7", 3.080, 80.0], ["M7", 3.080, 100.0], ["M7", 3.080, 120.0], ["M7", 3.080, 140.0], ["M7", 23.080, 20.0], ["M7", 23.080, 40.0], ["M7", 23.080, 60.0], ["M7", 23.080, 80.0], ["M7", 23.080, 100.0], ["M7", 23.080, 120.0], ["M7", 23.080, 140.0], ["M7", 43.080, 20.0], ["M7", 43.080, 40.0], ["M7", 43.080, 60.0], ["M7", 43.080, 80.0], ["M7", 43.080, 100.0], ["M7", 43.080, 120.0], ["M7", 43.080, 140.0], ["M7", 63.080, 20.0], ["M7", 63.080, 40.0], ["M7", 63.080, 60.0], ["M7", 63.080, 80.0], ["M7", 63.080, 100.0], ["M7", 63.080, 120.0], ["M7", 63.080, 140.0], ["M7", 83.080, 20.0], ["M7", 83.080, 40.0], ["M7", 83.080, 60.0], ["M7", 83.080, 80.0], ["M7", 83.080, 100.0], ["M7", 83.080, 120.0], ["M7", 83.080, 140.0], ["M7", 103.080, 20.0], ["M7", 103.080, 40.0], ["M7", 103.080, 60.0], ["M7", 103.080, 80.0], ["M7", 103.080, 100.0], ["M7", 103.080, 120.0], ["M7", 103.080, 140.0], ["M7", 123.080, 20.0], ["M7", 123.080, 40.0], ["M7", 123.080, 60.0], ["M7", 123.080, 80.0], ["M7", 123.080, 100.0], ["M7", 123.080, 120.0], ["M7", 123.080, 140.0], ["M7", 143.080, 20.0], ["M7", 143.080, 40.0], ["M7", 143.080, 60.0], ["M7", 143.080, 80.0], ["M7", 143.080, 100.0], ["M7", 143.080, 120.0], ["M7", 143.080, 140.0], ["M7", 163.080, 20.0], ["M7", 163.080, 40.0], ["M7", 163.080, 60.0], ["M7", 163.080, 80.0], ["M7", 163.080, 100.0], ["M7", 163.080, 120.0], ["M7", 163.080, 140.0], ["M7", 183.080, 20.0], ["M7", 183.080, 40.0], ["M7", 183.080, 60.0], ["M7", 183.080, 80.0], ["M7", 183.080, 100.0], ["M7", 183.080, 120.0], ["M7", 183.080, 140.0], ["M7", 203.080, 20.0], ["M7", 203.080, 40.0], ["M7", 203.080, 60.0], ["M7", 203.080, 80.0], ["M7", 203.080, 100.0], ["M7", 203.080, 120.0], ["M7", 203.080, 140.0], ["M7", 223.080, 20.0], ["M7", 223.080, 40.0], ["M7", 223.080, 60.0], ["M7", 223.080, 80.0], ["M7", 223.080, 100.0], ["M7", 223.080, 120.0], ["M7", 223.080, 140.0]]
 
 # HAND-OFF VIEWS
