@@ -183,12 +183,12 @@ Power
 -----
 
 The block's supply pins are its VDD and VSS straps on M7, 0.544 um wide and running north to
-south, each net every 10 um (``flow/floorplan.tcl``). The chip feeds them from its M8 straps,
+south, each net every 5 um (``flow/floorplan.tcl``). The chip feeds them from its M8 straps,
 which run east to west.
 
-The sign-off feeds the grid where an M8 strap of a net crosses every other M7 strap of that net.
-The M8 straps of each net are taken 20 um apart, with the VDD and VSS straps alternating every
-10 um. ``scripts/power_sources.py`` writes these feed points from the floorplan DEF into the
+The sign-off feeds the grid where an M8 strap of a net crosses every fourth M7 strap of that net,
+so the feed points of each net lie 20 um apart both ways. The M8 straps of each net are taken
+20 um apart, with the VDD and VSS straps alternating every 10 um. ``scripts/power_sources.py`` writes these feed points from the floorplan DEF into the
 ``[power]`` table of ``signoff/thirsk_mcs.toml`` (96 on VDD and 84 on VSS on the present die).
 The chip's M8 grid must reach at least these points, with a via stack from M8 to M7 at each. A
 coarser M8 grid raises the block's drop above the figures below.
@@ -210,9 +210,8 @@ of which the 21 register files   165.1 mW (estimate)         runs/signoff_final.
 The drop and power were computed at TT (0.7 V) from the workload run's activity on the routed
 netlist, which is the corner at which the sign-off judges the 3% limit (21 mV). The register
 files' power is their Liberty's internal power plus the 2.5 mW for each macro that the locked
-limits add. At SS (0.63 V) the drop is 19.7 mV (3.13%) on VDD and 21.0 mV (3.33%) on VSS, over
-3% at the register-file macros, with 188.9 mW (``runs/signoff_final.rst``). A chip grid that feeds
-the block only every 20 um leaves the block over 3% at the slow corner. At the TT figure twelve
+limits add. At SS (0.63 V) the drop is 16.1 mV (2.55%) on VDD and 16.8 mV (2.66%) on VSS, with
+189.6 mW (``runs/ir_slow_corner.rst``). At the TT figure twelve
 channels draw about 2.3 W.
 
 Register port

@@ -495,8 +495,8 @@ M5    vertical      0.12     2.16     over each macro, onto its M4 rails
 Signals route on M2 to M7. Sign-off feeds the grid where the chip's M8 straps cross the M7 straps,
 taken every 20 um, which gives 12 x 8 feed points on VDD and 12 x 7 on VSS on this die. The limit
 is 3% per rail. Sign-off judges it at the typical corner (0.7 V, so 21 mV), with the cells' power
-from the workload run's activity. At the slow corner's 0.63 V the same 3% is 18.9 mV, which the
-present grid exceeds (3.33% on VSS, runs/signoff_final.rst). In a
+from the workload run's activity. At the slow corner's 0.63 V the same 3% is 18.9 mV. The grid was
+widened to hold it there as well (2.55% on VDD and 2.66% on VSS at SS, runs/ir_slow_corner.rst). In a
 hierarchy that limit is shared out between the levels, because their drops add. This project has
 one level, measured from the feed points, so the block takes the whole 3%, and the chip's drop
 above M8 is the chip's own. We budget about a third of it for the M7 to M5 straps and vias and

@@ -153,6 +153,36 @@ a channel reset is in its last step with a write line owed. The scoreboard alrea
 seen at the fourth edge of a host reset, but no run resets the host in that step, and the interface
 document does not say whether the status-1 completion is still owed after such a host reset.
 
+Tests for mutants 30 and 102
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two steps were added after the runs above (575ea67). Each was run on a copy of the RTL with the
+one mutant applied, and then on the committed RTL with ``make test`` and the sign-off's bench
+check alone.
+
+Mutant 30 (config run, step ``act_after_clear``)
+  The stuck term sits on rival copy 3 of entry 7, which entries 24 to 31 read. When a
+  same-bank RD clears entry 7's PRE, the mutant still lets entry 7 beat entry 24's ACT in the next
+  cycle, and as no entry then wins, the scheduler issues a PRE or ACT with an all-zero key (BG0 B0).
+  The step sets up entries 0, 7, 24 and 25 on subchannel A behind t_faw and steps the age limit
+  from 38 to 45 over eight rounds. It fails on any command to a bank that no request names, and
+  requires entry 24's ACT in the cycle after the RD once the ACT is legal. The mutant copy failed
+  with ``round 2: PREpb to BG0 B0 of A, a bank that no request names``. On the committed RTL the
+  exact-cycle check applied in 3 of 8 rounds. Only 2 of the 8 rounds reach the mutant's state, so a
+  timing change through the host port of more than a few cycles can leave the step without that
+  state. The step then still passes, because its guard fails only when no round is checked.
+
+Mutant 102 (host_reset run)
+  A write is accepted with its line held back, a channel reset runs, and once the block raises
+  host_wdata_ready for the owed line, rst_mesh_n falls. The scoreboard's existing check (no ready
+  from the fourth edge of a host reset) caught the mutant: ``host port ready during host reset (cmd
+  0 wdata 1)``. The interface document does not say whether a line owed to a channel reset is
+  still owed after a host reset in that step, so nothing is checked there.
+
+``make test`` passed 12 of 12 runs and the bench check passed 18 of 18 items with both steps
+(233 s). The config run grew from 22 to 28 us of simulated time. The sign-off's mutants check was
+not run on these steps before the release run (`signoff_release`_).
+
 Figures
 -------
 
@@ -183,5 +213,7 @@ Not checked
 
 The pipeline model was not run again with the RTL's claim-to-pins time of 3, because its model
 checker is not installed on this machine. ``make latency`` was not run again on the routed
-netlist, since the persistent and streams runs did not change. Mutants 30 and 102 have no test,
-and mutant 17 none that passes ``make test`` with the kit's cell models.
+netlist, since the persistent and streams runs did not change. Mutant 17 has no test that passes
+``make test`` with the kit's cell models. Mutants 30 and 102 got theirs later (above).
+
+.. _signoff_release: signoff_release.rst

@@ -183,6 +183,24 @@ Testbench runs that decided something are recorded apart: `fourstate_bench`_ and
      - as route_scan_leaves
      - 116 M4.S.2 markers in the register-file view; LVS met
      - 15,548 um2 of standard cells and 5,852 um2 of macros (sign-off), 61.9% utilization
+   * - `ir_slow_corner`_
+     - 40b79c2, flow of 1f9d7e3
+     - static drop at SS, power and ir alone
+     - --
+     - --
+     - --
+     - 43 tracks, 29 after repair
+     - 0 router markers
+     - drop at SS 2.55% VDD, 2.66% VSS (estimate), from 3.13% and 3.33%
+   * - `cts_pick_loop_slvt`_
+     - 40b79c2, flow of 1f9d7e3
+     - flow to GDS and views, own checks
+     - +76.4 / +43.2 (flow extraction)
+     - 0
+     - met at SS, TT and FF in both modes, worst +5.1 ps; 3,132 hold cells, 1.32%
+     - 43 tracks, 29 after repair
+     - 0 router markers
+     - loop 966.4 ps, 21 stages; 8.60% SLVT; 61.5% utilization
 .. _synth_q48: synth_q48.rst
 .. _place_chain_order: place_chain_order.rst
 .. _place_q48: place_q48.rst
@@ -203,3 +221,5 @@ Testbench runs that decided something are recorded apart: `fourstate_bench`_ and
 .. _route_scan_leaves: route_scan_leaves.rst
 .. _signoff_audit: signoff_audit.rst
 .. _signoff_final: signoff_final.rst
+.. _ir_slow_corner: ir_slow_corner.rst
+.. _cts_pick_loop_slvt: cts_pick_loop_slvt.rst
