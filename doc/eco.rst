@@ -123,11 +123,11 @@ it runs up to three rounds of repair on extracted wires, each of which reroutes 
 changed nets and is taken back if timing got worse. Otherwise it passes the database on
 unchanged. Finish then adds the fill and writes the final files.
 
-On the layout of ``runs/route_scan_leaves.rst`` the stage found 104 hold ends under its margin
-and 88 pins at or over the limits. Its first round inserted 105 hold cells and cleared the limits,
-and its second inserted 14 more, leaving setup at +44.3 ps at SS and hold at +5.0 ps at FF. Since
-the route stage no longer repairs hold against global routes, this stage is where the last hold
-misses are fixed.
+On the layout of ``runs/cts_pick_loop_slvt.rst`` the stage found hold at -1.5 ps at FF in both
+modes and 85 pins at or over the limits. Its first round inserted 65 hold cells and 16 buffers, and
+its second 8 more hold cells, leaving setup at +41.3 ps at SS and hold at +4.3 ps at FF (+5.1 ps in
+the final stage's own timing). Since the route stage does not repair hold against global routes,
+this stage is where the last hold misses are fixed.
 
 The stage is rebuilt by make with the rest of the flow and judged by the main sign-off
 configuration, with no ``[frozen]`` table. An ECO starts after it, from the final database. A

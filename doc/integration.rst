@@ -43,13 +43,13 @@ Clocks
 ========== ========= ========================================= ============== ===========
 Clock      Period    Source on the chip                        Insertion, SS  Skew, SS
 ========== ========= ========================================= ============== ===========
-ck_ctl     1.176 ns  PHY PLL, the DFI clock at 1:4             322.0 ps       27.6 ps
-ck_mesh    0.909 ns  mesh clock                                266.8 ps       25.5 ps
-ck_cfg     10 ns     100 MHz clock of the register requester   151.9 ps       3.3 ps
-scan_clk   10 ns     tester, shift only                        333.7 ps       31.0 ps
+ck_ctl     1.176 ns  PHY PLL, the DFI clock at 1:4             312.8 ps       22.0 ps
+ck_mesh    0.909 ns  mesh clock                                255.2 ps       18.1 ps
+ck_cfg     10 ns     100 MHz clock of the register requester   155.5 ps       2.2 ps
+scan_clk   10 ns     tester, shift only                        326.6 ps       24.1 ps
 ========== ========= ========================================= ============== ===========
 
-Insertion and skew come from ``runs/route_scan_leaves.rst``.
+Insertion and skew come from ``runs/cts_pick_loop_slvt.rst``.
 
 * The three functional clocks are asynchronous to each other. The block makes every crossing
   between them itself, so the chip needs no phase relation between them.
@@ -208,11 +208,10 @@ of which the 21 register files   165.1 mW (estimate)         runs/signoff_final.
 ================================ =========================== ===========================
 
 The drop and power were computed at TT (0.7 V) from the workload run's activity on the routed
-netlist, which is the corner at which the sign-off judges the 3% limit (21 mV). The register
-files' power is their Liberty's internal power plus the 2.5 mW for each macro that the locked
-limits add. At SS (0.63 V) the drop is 16.1 mV (2.55%) on VDD and 16.8 mV (2.66%) on VSS, with
-189.6 mW (``runs/ir_slow_corner.rst``). At the TT figure twelve
-channels draw about 2.3 W.
+netlist, which is the corner at which the sign-off judges the 3% limit (21 mV). The register files'
+power is their Liberty's internal power plus the 2.5 mW for each macro that the locked limits add.
+At SS (0.63 V) the drop is 16.1 mV (2.55%) on VDD and 16.8 mV (2.66%) on VSS, with 189.6 mW
+(``runs/ir_slow_corner.rst``). At the TT figure twelve channels draw about 2.3 W.
 
 Register port
 -------------
@@ -336,11 +335,8 @@ Open items for integration
 --------------------------
 
 * The design is not signed off (README).
-* The shift constraints cut hold but not setup from the functional inputs, which the sign-off's
-  constrained check refuses; the fix is built but not signed off (``runs/signoff_final.rst``).
-* DRC rule M4.S.2 leaves 116 markers in the sampled windows, all inside the kit's register-file
-  view, where each signal pin lies 24 nm from a supply rail end (``runs/drc_regfile_pins.rst``).
-* The static drop at SS is 3.13% on VDD and 3.33% on VSS, over 3% (``runs/signoff_final.rst``).
+* DRC rule M4.S.2 fails inside the kit's register-file view, where each signal pin lies 24 nm
+  from a supply rail end (``runs/drc_regfile_pins.rst``).
 * The port slack of each interface has not been recorded.
 * Every figure from the register files' views (macro timing, hold buffers at the macro pins,
   power and drop) is an estimate.

@@ -53,6 +53,7 @@ Results
 Figure                                 route_scan_leaves       this flow (146335c)
 =====================================  ======================  =====================
 Pick loop, routed, flow's extraction   1,026.1 ps, 19 stages   966.4 ps, 21 stages
+Pick loop, sign-off extraction         1,008.7 ps, 19 stages   944.1 ps, 21 stages
 Pick loop slack                        not recorded            +127.6 ps
 Setup ck_ctl, ck_mesh at SS (flow)     +47.5, +46.0 ps         +76.4, +43.2 ps
 Hold, worst (flow)                     +5.1 ps                 +5.1 ps
@@ -61,8 +62,14 @@ Hold cells                             3,445 (1.45%)           3,132 (1.32%)
 Macro clock pin offset                 19.9 ps                 16.1 ps
 =====================================  ======================  =====================
 
+Clock trees at SS from the same ``make checks`` (insertion, skew): ck_ctl 312.8 ps and 22.0 ps,
+ck_mesh 255.2 ps and 18.1 ps, ck_cfg 155.5 ps and 2.2 ps, scan_clk 326.6 ps and 24.1 ps. The Gray
+pointer bus skew is 101.6 ps and the utilization 61.49%.
+
 The figures of this flow come from ``make pick-loop`` and ``make checks`` on the working build of
-146335c. The loop with the sign-off's extraction is in `signoff_release`_.
+146335c, and the clean checkout of `signoff_release`_ gave the same. With the sign-off's own SS
+extraction from that run (``make pick-loop SPEF=...``) the loop is 944.1 ps in 21 stages, with
++147.7 ps of slack, against 1,008.7 ps before.
 
 Hold repair cells
 -----------------
