@@ -30,8 +30,9 @@ chip crosses it on M8 and above.
 The models' input setup and hold arcs already hold the 5% derates of the block's own timing. The
 output arcs are nominal, so the chip must derate the thirsk_mcs cell by 0.95 early and 1.05 late,
 as it derates its own cells. With that derate the models agree with a timing run of the routed
-block within 1.35 ps at SS and 0.56 ps at FF; without it the output arcs are up to 38.8 ps
-optimistic at SS (``make check-views``).
+block within 1.29 ps at SS and 0.58 ps at FF (``make check-views`` in the release run). Without
+the derate the output arcs are optimistic at SS, by up to 38.8 ps on the earlier layout of
+``runs/route_scan_leaves.rst``.
 
 ``make views-release`` copies the LEF, both Liberty models and the pin positions into
 ``views/`` and ``pinorder/``, where they are kept as generated files, and the sign-off holds
@@ -123,9 +124,9 @@ scan_out are timed in the functional mode only so that no endpoint is left uncon
 carry nothing there.
 
 The sign-off's port and clock audit holds the registers on port paths near the mean arrival.
-On the routed design they lie within 15.3 ps of it, against 5% of each clock's period, and setup
+On the routed design they lie within 13.4 ps of it, against 5% of each clock's period, and setup
 and hold at the ports are met as part of the slack check of the same run
-(``runs/signoff_final.rst``). Port slack for each interface is not recorded in ``runs/`` yet.
+(``runs/signoff_release.rst``). Port slack for each interface is not recorded in ``runs/`` yet.
 
 Pins
 ----
@@ -201,10 +202,10 @@ the share of each level must be agreed and the block's grid measured again.
 ================================ =========================== ===========================
 Figure                           Value                       Run
 ================================ =========================== ===========================
-static drop, VDD                 17.9 mV, 2.56% (estimate)   runs/signoff_final.rst
-static drop, VSS                 19.0 mV, 2.71% (estimate)   runs/signoff_final.rst
-power, workload run at TT        193.7 mW (estimate)         runs/signoff_final.rst
-of which the 21 register files   165.1 mW (estimate)         runs/signoff_final.rst
+static drop, VDD                 14.5 mV, 2.08% (estimate)   runs/signoff_release.rst
+static drop, VSS                 15.2 mV, 2.17% (estimate)   runs/signoff_release.rst
+power, workload run at TT        193.9 mW (estimate)         runs/signoff_release.rst
+of which the 21 register files   165.1 mW (estimate)         runs/signoff_release.rst
 ================================ =========================== ===========================
 
 The drop and power were computed at TT (0.7 V) from the workload run's activity on the routed

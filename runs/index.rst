@@ -201,6 +201,15 @@ Testbench runs that decided something are recorded apart: `fourstate_bench`_ and
      - 43 tracks, 29 after repair
      - 0 router markers
      - loop 966.4 ps, 21 stages; 8.60% SLVT; 61.5% utilization
+   * - `signoff_release`_
+     - 1f9d7e3, clean checkout, make signoff
+     - whole sign-off, both modes, with --record
+     - +43.8 (worst of both, sign-off extraction)
+     - 0
+     - +3.0 ps at FF (sign-off extraction)
+     - as cts_pick_loop_slvt
+     - 86 M4.S.2 markers in the register-file view; LVS met
+     - 15,411 um2 of standard cells and 5,852 um2 of macros (sign-off), 61.5% utilization
 .. _synth_q48: synth_q48.rst
 .. _place_chain_order: place_chain_order.rst
 .. _place_q48: place_q48.rst
@@ -223,3 +232,4 @@ Testbench runs that decided something are recorded apart: `fourstate_bench`_ and
 .. _signoff_final: signoff_final.rst
 .. _ir_slow_corner: ir_slow_corner.rst
 .. _cts_pick_loop_slvt: cts_pick_loop_slvt.rst
+.. _signoff_release: signoff_release.rst
