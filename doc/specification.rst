@@ -243,21 +243,25 @@ Cycle Action
 ===== =============================================================================================
 0     dfi_x_read_ready at the pin, captured by the input register at the end of the cycle
 1     tracker adds it to the subchannel's ready count and claims the command slot and the
-      data-bus slot pair, from its send-ready flag registered in cycle 0; the picker skips the
-      subchannel's column command in this cycle
-2     DFI stage places SEND in phase 0, output register loaded at the end of the cycle
-3     SEND at the pins
+      data-bus slot pair, from its send-ready flag registered in cycle 0; the claim is loaded into
+      the scheduler's issue register, and the picker skips the subchannel's column command in this
+      cycle
+2     issue register decoded as SEND, loaded into the DFI stage's command register
+3     DFI stage places SEND in phase 0, output register loaded at the end of the cycle
+4     SEND at the pins
 ===== =============================================================================================
 
 The send-ready flag is computed in the cycle before the claim from the slot map, the read-return
 and FIFO space and the picks of that cycle, so a pick that would collide with the SEND clears it.
+A claim passes the issue register as a pick does, so both reach the pins 3 cycles later and the
+tracker books their data cycles at the same offset from the cycle of the claim or pick. We do not
+load the claim straight into the DFI command register. That would save a cycle, but the claim
+would then have to wait while the issue register holds a pick of the cycle before, and that term
+would enter the tracker's claim (``send_go``), which gates the picker's win in the pick loop.
+
 The testbench measures 4 cycles (``persistent``, 24 XREADs without contention, in RTL and on the
-routed netlist), one more than the table, so the bound keeps one cycle of margin. The table is the
-plan, and the RTL has one register more on this path. The claim of cycle 1 is loaded into the
-scheduler's issue register, as a pick is, and then passes the DFI stage's command register in
-cycle 3, so SEND is at the pins in cycle 4 (runs/bench_latency_mutants.rst). The pipeline model of
-the protocol takes the claim to the pins in 2 cycles, as the table does. The ready count never
-exceeds 32, one for each read ID.
+routed netlist), so the bound keeps one cycle of margin. The ready count never exceeds 32, one for
+each read ID.
 
 Memories
 --------
@@ -699,7 +703,8 @@ Protocol models
 The NVDIMM-P read-ID, read-ready, SEND and write-credit protocol is checked with two Murphi models
 before the tracker's RTL, at the smallest size at which requests collide. ``make model`` builds
 and runs both into build/murphi/ with Rumur, compiling its C with -O2 -mcx16 on two threads. The
-target fails when a verifier reports an error or runs past five minutes. It is not part of CI.
+target fails when a verifier reports an error or runs past five minutes, and CI runs it. The
+figures below are those of runs/model_pipeline.rst, with the claim time of the RTL.
 
 ``model/murphi/pm_message.m`` (message model)
   The controller, the persistent DIMM and the RDIMM are processes joined by a command channel,
@@ -725,10 +730,10 @@ read IDs           2                                                2, shared by
 credits            1                                                1 per subchannel
 subchannels        1 (one line address)                             2
 commands           4 from the host, queue of 3                      4 column commands per run
-latencies          none (order of messages only)                    1 cycle; pick to pins 3, claim to pins 2
+latencies          none (order of messages only)                    1 cycle; pick and claim to pins 3
 host reset         once, at any point                               once, in any cycle
-states             45,834                                           222,060
-time               about 1 s                                        about 80 s
+states             45,834                                           249,502
+time               about 1 s                                        about 90 s
 ================== ================================================ ================================================
 
 Both models leave out WR, ACT, PRE and REF, bank state and DRAM timing, and the channel reset.
@@ -754,21 +759,22 @@ XREAD after XWRITE to one line gets the new line          message               
 SEND count matches read-ready count                       both                    SEND without a counted read-ready ("SENDs match
                                                                                   read-readies")
 one driver on the data bus, idle cycle on a change        both                    SEND over an RDIMM burst ("two drivers on the
-                                                                                  data bus"); SEND claimed beside a pick in one
-                                                                                  cycle ("slot map double-booked"); slot map
-                                                                                  without the idle cycle ("no idle cycle between
-                                                                                  two drivers")
+                                                                                  data bus"); SEND booked a cycle ahead of its
+                                                                                  data ("no idle cycle between two drivers"); slot
+                                                                                  map without the idle cycle ("no idle cycle
+                                                                                  between two drivers")
+SEND and a column command never share a command slot      pipeline                SEND claimed beside a pick in one cycle ("SEND
+                                                                                  and a column command claim one command slot")
 no completion without space                               message                 write issued without a completion entry ("write
                                                                                   completion with no space")
 deadlock freedom, every read ID can be freed              both                    ready counts cleared at host reset ("deadlock",
                                                                                   liveness "every read ID can be freed" violated)
 orphaned IDs are held until their data returns            both                    orphaned IDs freed at host reset ("a read ID is
                                                                                   held by the controller whenever the DIMM holds it")
-read-ready to SEND at most 5 cycles without contention    pipeline                SEND only in column-free cycles, without the
-                                                                                  bypass and with one more stage ("read-ready to
-                                                                                  SEND over 5 cycles without contention"); the
-                                                                                  design checked against 2 cycles fails and against
-                                                                                  3 passes
+read-ready to SEND at most 5 cycles without contention    pipeline                SEND only in column-free cycles and without the
+                                                                                  bypass ("read-ready to SEND over 5 cycles
+                                                                                  without contention"); the design checked against
+                                                                                  3 cycles fails and against 4 passes
 ========================================================= ======================= ====================================================
 
 The broken copies were made and run by hand in the build folder and are not kept. Where an
@@ -801,14 +807,15 @@ SEND and the picker on one subchannel
   cost of a cycle of read-ready-to-SEND latency in half the cases. We chose the third: the SEND
   goes first, and the picker skips that subchannel's column command in the cycle of the claim.
   The claim comes from the registered read-ready and a send-ready flag registered a cycle ahead,
-  so the picker sees two gates of it in its qualify level. The model passes with it, and SEND
-  reaches the pins in cycle 3 without contention.
+  so the picker sees two gates of it in its qualify level. The model passes with it. With the
+  claim time as built, claim and pick of one cycle would meet in the issue register itself, and
+  the plan's version now stops there ("SEND and a column command claim one command slot").
 
 Read-ready bypass
   The claim in cycle 1 uses the registered read-ready pin directly, together with the count. The
   model also met the bound without this bypass, with SEND a cycle later. We keep the bypass for
-  the margin. Checked against a bound of 3 cycles the design passes, and against 2 it fails, so
-  3 is both the model's worst case and its best without contention.
+  the margin. Checked against a bound of 4 cycles the design passes, and against 3 it fails, so
+  4 is the model's worst case without contention, as in the testbench.
 
 Tracker flags
   With the free-ID flag registered from the ID table's current state, subchannel A took the last

@@ -210,6 +210,15 @@ Testbench runs that decided something are recorded apart: `fourstate_bench`_ and
      - as cts_pick_loop_slvt
      - 86 M4.S.2 markers in the register-file view; LVS met
      - 15,411 um2 of standard cells and 5,852 um2 of macros (sign-off), 61.5% utilization
+   * - `model_pipeline`_
+     - working tree after 681f687
+     - protocol models, claim to pins 3, both without error (249,502 states in the pipeline model)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 .. _synth_q48: synth_q48.rst
 .. _place_chain_order: place_chain_order.rst
 .. _place_q48: place_q48.rst
@@ -233,3 +242,4 @@ Testbench runs that decided something are recorded apart: `fourstate_bench`_ and
 .. _ir_slow_corner: ir_slow_corner.rst
 .. _cts_pick_loop_slvt: cts_pick_loop_slvt.rst
 .. _signoff_release: signoff_release.rst
+.. _model_pipeline: model_pipeline.rst

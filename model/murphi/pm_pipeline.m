@@ -7,7 +7,9 @@ const
   LATENCY: 1;          -- read_latency, write_latency and send_latency
   PICKS: 4;            -- column commands in one run
   PICK_TO_PINS: 3;     -- pick t, macro t+1, place t+2, pins t+3
-  CLAIM_TO_PINS: 2;    -- claim 1, place 2, pins 3
+  -- A SEND claim is loaded into the issue register as a pick is. Taking it straight to the DFI
+  -- command register would put its condition into the pick loop.
+  CLAIM_TO_PINS: 3;    -- claim t, issue register t+1, place t+2, pins t+3
   SPAN: 7;             -- data-bus cycles looked ahead
   BOUND: 5;            -- read-ready pin cycle to SEND pin cycle
   SEND_POLICY: 2;      -- 0 any cycle, picker unaware; 1 only in cycles without column commands;
@@ -266,6 +268,9 @@ begin
   endfor;
 
   -- PICKER: one column command on the subchannel whose cycle it is
+  -- The tracker books a pick from the issue register a cycle later, at the same offset from the
+  -- pick, and holds back a SEND that the pick of the cycle would meet. Booking at the pick gives
+  -- the same map.
   pick_sub := cycle_parity;
   if pick != C_NONE & !(SEND_POLICY = 2 & claim[pick_sub]) then
     picks_left := picks_left - 1;
