@@ -290,6 +290,11 @@ eco-signoff: eco-folder
 # Each prints FIGURE lines; every check runs, and any failure fails the target.
 CHECK_DIR := $(BUILD)/checks
 
+# The register files are empty cells in the GDS, so their M4 pins come from the kit's LEF views.
+KIT_PLATFORM        := $(FLOW_HOME)/platforms/asap7
+MACRO_SPACING_VIEWS := --tech $(KIT_PLATFORM)/KLayout/asap7.lyt --lef $(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                       $(foreach macro,fakeregfile_64x64 fakeregfile_128x64,--lef $(KIT_PLATFORM)/lef/$(macro).lef)
+
 checks: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_DIR)/$(TOP)_ss.spef
 	@mkdir -p $(CHECK_DIR)
 	@failed=0; \
@@ -301,7 +306,7 @@ checks: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_DIR)/$(TOP)_ss.spef
 	grep -E '^(FIGURE|FAIL)' $(CHECK_DIR)/slvt.log || failed=1; \
 	python3 scripts/check_utilization.py $(FINAL_DEF) > $(CHECK_DIR)/utilization.log 2>&1 || failed=1; \
 	grep -E '^(FIGURE|FAIL)' $(CHECK_DIR)/utilization.log || failed=1; \
-	$${PYTHON_EXE:-python3} scripts/check_macro_spacing.py $(FINAL_GDS) > $(CHECK_DIR)/macro_spacing.log 2>&1 || failed=1; \
+	$${PYTHON_EXE:-python3} scripts/check_macro_spacing.py $(FINAL_GDS) $(MACRO_SPACING_VIEWS) > $(CHECK_DIR)/macro_spacing.log 2>&1 || failed=1; \
 	grep -E '^(FIGURE|FAIL)' $(CHECK_DIR)/macro_spacing.log || failed=1; \
 	exit $$failed
 

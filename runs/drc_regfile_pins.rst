@@ -1,6 +1,9 @@
 drc_regfile_pins: M4 end spacing at the register-file pins
 ==========================================================
 
+Superseded by `drc_regfile_blackbox`_: the shapes measured here were drawn by our own GDS merge
+from the LEF pins, not by the kit, so the cause given below is wrong.
+
 The second whole sign-off of `signoff_local_key`_ failed DRC rule M4.S.2 (horizontal spacing
 between M4 shapes, at least 40 nm) with 116 marker edges, all at register-file pins. The
 sign-off checks 77 windows of the die, so we measured every register-file pin of the same GDS
@@ -96,3 +99,5 @@ Not checked
 
 .. _signoff_local_key: signoff_local_key.rst
 .. _route_local_key: route_local_key.rst
+
+.. _drc_regfile_blackbox: drc_regfile_blackbox.rst

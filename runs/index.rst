@@ -219,6 +219,15 @@ Testbench runs that decided something are recorded apart: `fourstate_bench`_ and
      - --
      - --
      - --
+   * - `drc_regfile_blackbox`_
+     - GDS of the working build at 713bbcc, register files streamed as empty cells
+     - drc and lvs of the sign-off
+     - --
+     - --
+     - --
+     - --
+     - 0 beyond stock, register files black boxes; LVS met
+     - --
 .. _synth_q48: synth_q48.rst
 .. _place_chain_order: place_chain_order.rst
 .. _place_q48: place_q48.rst
@@ -243,3 +252,4 @@ Testbench runs that decided something are recorded apart: `fourstate_bench`_ and
 .. _cts_pick_loop_slvt: cts_pick_loop_slvt.rst
 .. _signoff_release: signoff_release.rst
 .. _model_pipeline: model_pipeline.rst
+.. _drc_regfile_blackbox: drc_regfile_blackbox.rst

@@ -6,6 +6,7 @@ import sys
 import klayout.db as db
 
 M4 = (40, 0)
+M4_PIN = (40, 251)
 SPACING_UM = 0.040
 WINDOW_UM = 1.0
 LISTED = 20
@@ -25,6 +26,9 @@ def main():
         description="Horizontal M4 spacing of the top's shapes to the register-file macros")
     parser.add_argument("gds")
     parser.add_argument("--top", default="thirsk_mcs")
+    parser.add_argument("--tech", required=True, help="the platform's KLayout technology file")
+    parser.add_argument("--lef", action="append", default=[],
+                        help="technology LEF first, then the register files' LEFs")
     parser.add_argument("--macro", action="append", default=[],
                         help="macro cell name (default fakeregfile_128x64 and fakeregfile_64x64)")
     args = parser.parse_args()
@@ -46,6 +50,36 @@ def main():
         print(f"FAIL no M4 layer {M4[0]}/{M4[1]} in {args.gds}")
         return 2
     dbu = layout.dbu
+
+    # MACRO PINS FROM THE LEF
+    # The GDS holds the register files as empty cells, so their M4 pins and rails are drawn
+    # from the LEF views, at each instance's placement in the GDS.
+    pins = {}
+    try:
+        tech = db.Technology()
+        tech.load(args.tech)
+        options = tech.load_layout_options
+        options.lefdef_config.read_lef_with_def = False
+        views = db.Layout()
+        for path in args.lef:
+            views.read(path, options)
+    except Exception as error:
+        print(f"FAIL cannot read the LEF views: {error}")
+        return 2
+    pin_layer = views.find_layer(*M4_PIN)
+    scale = db.ICplxTrans(views.dbu / dbu)
+    outlines = {}
+    for name in macros:
+        cell = views.cell(name)
+        region = db.Region()
+        if cell is not None and pin_layer is not None:
+            region.insert(cell.begin_shapes_rec(pin_layer))
+        if region.is_empty():
+            print(f"FAIL no M4 pin of {name} in the LEF views")
+            return 2
+        pins[name] = region.transformed(scale)
+        outlines[name] = cell.bbox().transformed(scale)
+
     spacing = round(SPACING_UM / dbu)
     instances = [inst for inst in top.each_inst() if inst.cell.name in macros]
     if not instances:
@@ -62,17 +96,17 @@ def main():
     failures = []
     seen = set()
     for inst in instances:
-        outline = inst.bbox()
+        outline = outlines[inst.cell.name].transformed(inst.cplx_trans)
         window = outline.enlarged(round(WINDOW_UM / dbu))
-        kit = db.Region()
+        kit = pins[inst.cell.name].transformed(inst.cplx_trans)
         own = db.Region()
         shapes = top.begin_shapes_rec_touching(metal, window)
         while not shapes.at_end():
             polygon = shapes.shape().polygon.transformed(shapes.trans())
             if shapes.cell().name in macros:
-                kit.insert(polygon)
-            else:
-                own.insert(polygon)
+                print(f"FAIL {shapes.cell().name} holds M4 in the GDS, which should be empty")
+                return 1
+            own.insert(polygon)
             shapes.next()
         if kit.is_empty():
             print(f"FAIL no M4 in {inst.cell.name} at {outline.to_dtype(dbu).p1}")

@@ -6,7 +6,7 @@ import sys
 
 import klayout.db as db
 
-PIN_DATATYPE = 251
+OUTLINE = (235, 0)
 
 
 def main():
@@ -17,7 +17,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="technology LEF first, then cell and macro LEFs")
     parser.add_argument("--gds", action="append", default=[], help="cell layouts to merge")
     parser.add_argument("--abstract", action="append", default=[],
-                        help="macro without a layout, kept as its LEF outline and pins")
+                        help="macro without a layout, written as an empty cell with its outline and labels")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -36,20 +36,23 @@ def main():
     if top is None:
         sys.exit(f"merge_gds: no cell {args.top} in {args.def_file}")
 
-    # The kit's macros have no layout. We keep the outline, pins and labels
-    # that the LEF reader drew for them, and copy each pin shape to its metal
-    # layer, so that the top's wires end on metal. Obstructions are not metal
-    # and stay out.
+    # The kit ships no layout of its register files. They are streamed as empty cells under the
+    # kit's names, holding the outline and the pin labels alone, to be replaced by the macro
+    # layouts at chip level. Metal drawn from the LEF pins would be checked as a layout that the
+    # kit never drew.
     abstracts = set(args.abstract)
+    outline = layout.find_layer(OUTLINE[0], OUTLINE[1])
     for name in abstracts:
         cell = layout.cell(name)
         if cell is None:
             continue
         for index in list(layout.layer_indexes()):
-            info = layout.get_info(index)
-            if info.datatype == PIN_DATATYPE and not cell.shapes(index).is_empty():
-                metal = layout.layer(info.layer, 0)
-                cell.shapes(metal).insert(cell.shapes(index))
+            if index == outline:
+                continue
+            shapes = cell.shapes(index)
+            for shape in list(shapes.each()):
+                if not shape.is_text():
+                    shapes.erase(shape)
     standard = []
     for cell in layout.each_cell():
         if cell.cell_index() == top.cell_index() or cell.name.startswith("VIA"):
@@ -76,7 +79,7 @@ def main():
         cell = layout.cell(name)
         if cell is None or cell.cell_index() not in used:
             continue
-        print(f"merge_gds: macro {name} is written as its LEF outline and pins")
+        print(f"merge_gds: macro {name} is written as an empty cell with its outline and labels")
 
     # Cells of the kit's libraries that the design does not use are dropped.
     for cell in list(layout.top_cells()):
