@@ -13,7 +13,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 .PHONY: all synth floorplan place check-place check-floorplan equivalence early test model signoff clean FORCE \
-        cts route eco finish views checks pick-loop
+        cts route eco finish views checks pick-loop picture
 
 all: place
 
@@ -309,6 +309,10 @@ checks: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_DIR)/$(TOP)_ss.spef
 	$${PYTHON_EXE:-python3} scripts/check_macro_spacing.py $(FINAL_GDS) $(MACRO_SPACING_VIEWS) > $(CHECK_DIR)/macro_spacing.log 2>&1 || failed=1; \
 	grep -E '^(FIGURE|FAIL)' $(CHECK_DIR)/macro_spacing.log || failed=1; \
 	exit $$failed
+
+# PICTURE of the final layout: register files, standard-cell rows and ring columns over faint routing
+picture: $(FINAL_DEF) $(FINAL_GDS)
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py --gds $(FINAL_GDS) --def $(FINAL_DEF) --out $(FINAL_DIR)/$(TOP)_blocks.png
 
 # PICK LOOP on a placed or routed stage (STAGE, and SPEF for another extraction)
 pick-loop: $(FINAL_DEF) $(FINAL_DIR)/$(TOP)_ss.spef

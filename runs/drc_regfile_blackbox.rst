@@ -22,7 +22,7 @@ top's spacing and shorts to them, and its LVS compares the pins. Nothing else in
 changed, and the database, netlist and routing are those of release 1.0.
 
 We ran ``signoff run signoff/thirsk_mcs.toml --only drc,lvs -j 8`` on the GDS of the working
-build at 713bbcc, with the new merge:
+build at 713bbcc with the merge of 9d60bb3:
 
 ::
 

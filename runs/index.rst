@@ -220,7 +220,7 @@ Testbench runs that decided something are recorded apart: `fourstate_bench`_ and
      - --
      - --
    * - `drc_regfile_blackbox`_
-     - GDS of the working build at 713bbcc, register files streamed as empty cells
+     - 9d60bb3 (GDS of the working build), register files streamed as empty cells
      - drc and lvs of the sign-off
      - --
      - --
