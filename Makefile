@@ -345,11 +345,28 @@ TEST_DIR := $(BUILD)/test
 # The RTL instantiates a few kit cells by hand (clock gate, reset flops, clock mux).
 KIT_CELL_MODELS := $(foreach group,AO INVBUF SEQ SIMPLE OA,$(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_*.v))
 
-$(TEST_DIR)/V$(BENCH_TOP): design.json $(RTL) $(MODELS) $(BENCH_FILES)
+# Cells with an own model in tb/cells are taken out of the kit's files. The kit's primitive model
+# of the reset synchronizer flop passes a value through both stages on one edge in this simulator,
+# so every reset would be released one edge early. The sign-off brings its own cell models, so
+# tb/cells stays out of design.json.
+OWN_CELL_MODELS := $(sort $(wildcard tb/cells/*.v))
+OWN_CELLS       := $(basename $(notdir $(OWN_CELL_MODELS)))
+TEST_CELLS      := $(TEST_DIR)/kit_cells.v
+
+$(TEST_CELLS): $(KIT_CELL_MODELS) $(OWN_CELL_MODELS)
+	@test -n "$(KIT_CELL_MODELS)" || { echo "FAIL no ASAP7 cell models under $(FLOW_HOME)"; exit 1; }
+	@mkdir -p $(@D)
+	awk -v cells='$(OWN_CELLS)' 'BEGIN { split(cells, list, " "); for (i in list) own[list[i]] = 1 } \
+	    $$1 == "module" { name = $$2; sub(/[ (;].*/, "", name); skip = (name in own) } \
+	    !skip { print } $$1 == "endmodule" { skip = 0 }' $(KIT_CELL_MODELS) > $@
+	@for cell in $(OWN_CELLS); do \
+	    if grep -q "^module $$cell\b" $@; then echo "FAIL kit model of $$cell left in $@"; rm -f $@; exit 1; fi; done
+
+$(TEST_DIR)/V$(BENCH_TOP): design.json $(RTL) $(MODELS) $(BENCH_FILES) $(OWN_CELL_MODELS) $(TEST_CELLS)
 	@test -n "$(BENCH_FILES)" || { echo "design.json names no testbench files"; exit 1; }
 	@mkdir -p $(TEST_DIR)
 	$(SIM) $(SIM_FLAGS) --top-module $(BENCH_TOP) -Mdir $(TEST_DIR) -o V$(BENCH_TOP) \
-	    $(BENCH_INC) $(RTL) $(MODELS) $(addprefix -v ,$(KIT_CELL_MODELS)) $(BENCH_FILES) > $(TEST_DIR).log 2>&1 || { grep -m 20 '^%Error' $(TEST_DIR).log; tail -40 $(TEST_DIR).log; exit 1; }
+	    $(BENCH_INC) $(RTL) $(MODELS) $(OWN_CELL_MODELS) -v $(TEST_CELLS) $(BENCH_FILES) > $(TEST_DIR).log 2>&1 || { grep -m 20 '^%Error' $(TEST_DIR).log; tail -40 $(TEST_DIR).log; exit 1; }
 
 test: $(TEST_DIR)/V$(BENCH_TOP)
 	@failed=0; runs='$(RUNS)'; IFS='|'; for run in $$runs; do \

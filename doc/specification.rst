@@ -613,17 +613,39 @@ aging            age limit 64; a write beside a row-hit read stream to other ban
 channel_reset    rst_ctl_n with a write line owed, with the queue full and 32 read IDs outstanding, and
                  with ck_ctl stopped while the reset is pulsed; the status-1 completion, also with a
                  completion held by the host across the reset; a command accepted in the first cycle
-                 after the reset
+                 after the reset; the release edge, idle and under a read stream
 reset_sweep      rst_ctl_n swept in 50 ps steps across one ck_ctl period, each time with commands in flight
 host_reset       rst_mesh_n with the queue full and 32 read IDs outstanding, tags reused at once, a
-                 command accepted in the first cycle after the reset
+                 command accepted in the first cycle after the reset; the release edge, idle and under
+                 a read stream
 config           register defaults and an unused address; LOAD of new latencies and timing under a read
                  stream; rst_cfg_n in mid-request and mid-traffic, staged registers back to defaults and
-                 channel enable kept; every timing field at 3 (t_rrd_s at 2) under same-group streams
+                 channel enable kept; the release edge, idle and in mid-traffic; every timing field at 3
+                 (t_rrd_s at 2) under same-group streams
                  and row misses; five LOADs under a read stream with read latency 14 to 26
 random           every op over eight bank groups with refresh, host idles and ready drops (``+seed=2``);
                  t_refi of 100 with refresh owed, each REFab gap within t_rfc + t_rp + 8
 ================ =========================================================================================
+
+Release edges
+~~~~~~~~~~~~~
+
+Each reset is also released once on an idle block and once under traffic, and the first transfer
+must come at exactly the edge below, counted from the pin's release. The register port's edge
+follows from the four synchronizer flops alone. For the host port the count also holds the
+request/acknowledge crossings of the sequence, which take two or three edges each depending on
+the phase of ck_ctl against ck_mesh. The testbench therefore releases rst_ctl_n and rst_mesh_n
+only when a ck_mesh edge follows a ck_ctl edge by 400 to 413 ps, a window that holds exactly one
+of the phases that the two periods reach (403 ps in the runs with seed 1), and the counts below
+hold for that phase. A synchronizer one edge short moves each of them by at least one edge.
+
+========== ======== ============== ==================================================================
+Reset      Clock    Edge           Transfer
+========== ======== ============== ==================================================================
+rst_cfg_n  ck_cfg   5 (cfg_ack 6)  a read of TIMING0 whose cfg_req is held across the release
+rst_ctl_n  ck_mesh  27             a read waiting at host_cmd_valid, after the status-1 completion
+rst_mesh_n ck_mesh  37             a read sent as the pin rises
+========== ======== ============== ==================================================================
 
 Latency figures
 ~~~~~~~~~~~~~~~

@@ -125,6 +125,9 @@ runs, config among them with t_ccd_l_wr at 3 under same-group write streams.
 Not caught: mutant 17
 ~~~~~~~~~~~~~~~~~~~~~
 
+Caught since then by the release-edge steps, once ``make test`` had its own model of the flop
+(`bench_release_edges`_).
+
 Without the set, the first flop of the ck_cfg reset synchronizer holds 1, and the register port
 leaves reset one ck_cfg edge earlier (three edges after the pin instead of four). A request held
 across the release would show it. In ``make test``, however, the kit's own model of DFFASRHQNx1,
@@ -217,3 +220,4 @@ netlist, since the persistent and streams runs did not change. Mutant 17 has no 
 ``make test`` with the kit's cell models. Mutants 30 and 102 got theirs later (above).
 
 .. _signoff_release: signoff_release.rst
+.. _bench_release_edges: bench_release_edges.rst

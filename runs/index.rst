@@ -6,8 +6,8 @@ uncertainty (ideal clocks before the clock tree). Area is the synthesized cell c
 area, then the placed instance count (taps, ties and scan buffers included). Figures resting on
 the typical-only SRAM views are estimates.
 
-Testbench runs that decided something are recorded apart: `fourstate_bench`_ and
-`bench_latency_mutants`_.
+Testbench runs that decided something are recorded apart: `fourstate_bench`_,
+`bench_latency_mutants`_ and `bench_release_edges`_.
 
 .. list-table::
    :header-rows: 1
@@ -253,3 +253,4 @@ Testbench runs that decided something are recorded apart: `fourstate_bench`_ and
 .. _signoff_release: signoff_release.rst
 .. _model_pipeline: model_pipeline.rst
 .. _drc_regfile_blackbox: drc_regfile_blackbox.rst
+.. _bench_release_edges: bench_release_edges.rst

@@ -103,6 +103,14 @@ module thirsk_mcs_tb;
   real     watchdog_ns;
   string   shortfalls [$];
 
+  // RELEASE CHECKS
+  localparam int RELEASE_OFFSET_PS = 400;   // ck_ctl edge to the next ck_mesh edge
+  localparam int CHANNEL_RELEASE_EDGE = 27;
+  localparam int CHANNEL_RELEASE_EDGE_TRAFFIC = 27;
+  localparam int HOST_RELEASE_EDGE = 37;
+  localparam int HOST_RELEASE_EDGE_TRAFFIC = 37;
+  localparam int CFG_ACK_EDGE = 6;
+
   // CLOCK GENERATION
   initial begin
     ctl_period = 1.176;
@@ -643,6 +651,102 @@ module thirsk_mcs_tb;
       waited++;
     end
     if (waited >= 5000) fail("no channel-reset completion (status 1, tag FFFF) after rst_ctl_n");
+  endtask
+
+  // RELEASE EDGE
+  // A release check waits until the next ck_mesh edge falls a fixed time after a ck_ctl edge, so the
+  // crossings of every reset sequence sample at the same edges and the count of edges to the first
+  // transfer is exact. The offset is read in 14 ps steps, the spacing of the phases that the two
+  // periods can reach, so exactly one phase qualifies.
+  task automatic align_clocks();
+    realtime ctl_edge;
+    int offset_ps;
+    for (int cycle = 0; cycle < 400; cycle++) begin
+      @(posedge ck_ctl);
+      ctl_edge = $realtime;
+      @(posedge ck_mesh);
+      offset_ps = int'(($realtime - ctl_edge) * 1000.0);
+      if (offset_ps >= RELEASE_OFFSET_PS && offset_ps < RELEASE_OFFSET_PS + 14) return;
+    end
+    fail("ck_mesh never reached the phase of the release checks against ck_ctl");
+  endtask
+
+  // ck_mesh edges from the caller's release to the first command transfer, that edge included
+  task automatic first_command_edge(output int edges);
+    edges = 0;
+    do begin
+      @(posedge ck_mesh);
+      edges++;
+    end while (!(host_cmd_valid === 1'b1 && host_cmd_ready === 1'b1) && edges < 4000);
+  endtask
+
+  task automatic check_release(input string label, input int outstanding, input int edges, input int expected);
+    $display("BENCH %0t: %s (%0d commands outstanding at the reset), first transfer at edge %0d after the release (expected %0d)",
+             $realtime, label, outstanding, edges, expected);
+    if (edges != expected) fail($sformatf("%s: first transfer at edge %0d after the release, expected %0d", label, edges, expected));
+  endtask
+
+  // rst_ctl_n with a read waiting at the host port
+  task automatic channel_reset_release(input string label, input int expected);
+    int earlier;
+    int outstanding;
+    int edges;
+    earlier = u_scoreboard.reset_completions;
+    @(negedge ck_ctl);
+    outstanding = u_scoreboard.model.unfinished();
+    rst_ctl_n = 0;
+    refresh_enabled = 0;
+    timing_in_force = u_cfg.staged;
+    load_pending = 0;
+    wait_ctl(6);
+    send(OP_RD, 1, 5, 3, 120, 9);
+    align_clocks();
+    @(negedge ck_ctl);
+    rst_ctl_n = 1;
+    first_command_edge(edges);
+    check_release(label, outstanding, edges, expected);
+    wait_reset_completion(earlier);
+  endtask
+
+  // rst_mesh_n, with a read sent as the pin rises
+  task automatic host_reset_release(input string label, input int expected);
+    int outstanding;
+    int edges;
+    @(negedge ck_mesh);
+    outstanding = u_scoreboard.model.unfinished();
+    rst_mesh_n = 0;
+    wait_mesh(6);
+    align_clocks();
+    @(negedge ck_mesh);
+    rst_mesh_n = 1;
+    send(OP_RD, 1, 5, 3, 121, 9);
+    first_command_edge(edges);
+    check_release(label, outstanding, edges, expected);
+  endtask
+
+  // rst_cfg_n with a read of TIMING0 raised two ck_cfg edges before the release and held across it
+  task automatic register_reset_release(input string label);
+    logic [31:0] data;
+    int edges;
+    @(negedge ck_cfg);
+    rst_cfg_n = 0;
+    repeat (5) @(negedge ck_cfg);
+    fork
+      read_register(REG_TIMING0, data);
+      begin
+        repeat (2) @(negedge ck_cfg);
+        rst_cfg_n = 1;
+        edges = 0;
+        do begin
+          @(posedge ck_cfg);
+          edges++;
+          #(cfg_period / 4.0);
+        end while (cfg_ack !== 1'b1 && edges < 100);
+      end
+    join
+    $display("BENCH %0t: %s, cfg_ack rises at edge %0d after the release (expected %0d)", $realtime, label, edges, CFG_ACK_EDGE);
+    if (edges != CFG_ACK_EDGE) fail($sformatf("%s: cfg_ack rises at edge %0d after the release, expected %0d", label, edges, CFG_ACK_EDGE));
+    if (data !== register_word(default_timing(), REG_TIMING0)) fail($sformatf("%s: TIMING0 reads %h, default expected", label, data));
   endtask
 
   // THROUGHPUT WINDOW
@@ -1271,6 +1375,16 @@ module thirsk_mcs_tb;
     wait_idle(30000);
     send(OP_RD, 0, 1, 1, 50, 7);
     wait_idle(2000);
+
+    // release edge, idle and under a read stream
+    channel_reset_release("channel reset alone", CHANNEL_RELEASE_EDGE);
+    start_channel(0);
+    wait_idle(5000);
+    for (int index = 0; index < 200; index++) send(OP_RD, index % 2, (index / 2) % 8, 0, 130 + (index / 2) % 8, index % 127);
+    wait_ctl(150);
+    channel_reset_release("channel reset in mid-traffic", CHANNEL_RELEASE_EDGE_TRAFFIC);
+    start_channel(0);
+    wait_idle(30000);
   endtask
 
   // RESET SWEEP: rst_ctl_n in 50 ps steps across one ck_ctl period
@@ -1354,6 +1468,14 @@ module thirsk_mcs_tb;
     send(OP_WR, 0, 1, 1, 92, 5);
     send(OP_RD, 0, 1, 1, 92, 5);
     wait_idle(10000);
+
+    // release edge, idle and under a read stream
+    host_reset_release("host reset alone", HOST_RELEASE_EDGE);
+    wait_idle(5000);
+    for (int index = 0; index < 200; index++) send(OP_RD, index % 2, (index / 2) % 8, 0, 140 + (index / 2) % 8, index % 127);
+    wait_ctl(150);
+    host_reset_release("host reset in mid-traffic", HOST_RELEASE_EDGE_TRAFFIC);
+    wait_idle(30000);
   endtask
 
   // CONFIGURATION: defaults, LOAD under traffic, register-port reset
@@ -1370,6 +1492,7 @@ module thirsk_mcs_tb;
     write_register(12'h0FF, 32'hFFFF_FFFF);
     read_register(12'h0FF, data);
     if (data !== 0) fail($sformatf("unused address reads %h", data));
+    register_reset_release("register-port reset alone");
     initialize(0, default_timing());
     read_register(REG_CTRL, data);
     if (data !== (CTRL_ENABLE | CTRL_DFI_RESET_RELEASE)) fail($sformatf("CTRL reads %h after enable", data));
@@ -1437,6 +1560,8 @@ module thirsk_mcs_tb;
     read_register(REG_STATUS, data);
     if (data[0] !== 1'b1) fail($sformatf("STATUS %h lost channel enable over rst_cfg_n", data));
     random_traffic(200, 4, 2, 4, 960);
+    wait_ctl(100);
+    register_reset_release("register-port reset in mid-traffic");
     wait_idle(20000);
     load(default_timing());
     random_traffic(200, 4, 2, 4, 960);
