@@ -13,7 +13,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 .PHONY: all synth floorplan place check-place check-floorplan equivalence early test model signoff clean FORCE \
-        cts route eco finish views checks pick-loop picture
+        cts route eco finish views checks pick-loop picture interface-slack
 
 all: place
 
@@ -309,6 +309,20 @@ checks: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_DIR)/$(TOP)_ss.spef
 	$${PYTHON_EXE:-python3} scripts/check_macro_spacing.py $(FINAL_GDS) $(MACRO_SPACING_VIEWS) > $(CHECK_DIR)/macro_spacing.log 2>&1 || failed=1; \
 	grep -E '^(FIGURE|FAIL)' $(CHECK_DIR)/macro_spacing.log || failed=1; \
 	exit $$failed
+
+# INTERFACE SLACK: worst setup and hold slack at each interface's ports in both modes, at SS and
+# FF, on the parasitics of the last whole sign-off run (SIGNOFF_DIR)
+SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
+
+interface-slack: $(FINAL_DEF)
+	@mkdir -p $(CHECK_DIR)
+	@for corner in ss ff; do \
+	    spef=$(SIGNOFF_DIR)/parasitics/$$(echo $$corner | tr a-z A-Z).spef; \
+	    test -s $$spef || { echo "FAIL no sign-off parasitics $$spef"; exit 1; }; \
+	    $(BACKEND_ENV) CORNERS=$$corner SPEF=$$spef OUT=$(CHECK_DIR)/interface_slack_$$corner.txt \
+	        $(PNR) -log $(CHECK_DIR)/interface_slack_$$corner.log scripts/interface_slack.tcl > /dev/null || exit 1; \
+	    cat $(CHECK_DIR)/interface_slack_$$corner.txt; \
+	done
 
 # PICTURE of the final layout: register files, standard-cell rows and ring columns over faint routing
 picture: $(FINAL_DEF) $(FINAL_GDS)

@@ -6,7 +6,7 @@ that the plan failed, its severity, what was changed, and the testbench run or f
 covers it. Rows C1 to C5 were found later by working cases through the revised plan, and row R1
 records a change of the plan made during the RTL work. Both were reviewed the same way. Testbench
 runs are named as in the specification's verification section, and flow runs by their record in
-runs/. Sign-off checks that have not been run yet are marked so.
+runs/. What was not run or not recorded is marked so.
 
 .. list-table::
    :header-rows: 1
@@ -114,8 +114,10 @@ runs/. Sign-off checks that have not been run yet are marked so.
      - Port budgets count from the mean clock arrival at the registers, so insertion is not
        taken from them. The ring register still moves to its exit edge, because the long leg on
        the input side gives the 0 ns minimum input delay its hold margin.
-     - Sign-off timing of every port against its budget at SS and FF in both modes: all 42 slack
-       items pass on the routed design (runs/signoff_local_key.rst)
+     - Sign-off timing of every port against its budget at SS and FF in both modes: all slack
+       items pass on the routed design (runs/signoff_local_key.rst, runs/signoff_release.rst); the
+       worst slack of each interface's ports is tabled in doc/integration.rst
+       (runs/signoff_release_1_1.rst)
    * - B2
      - Twenty-eight gate levels in the pick loop take 1,176 ps even in SLVT, against about
        1,000 ps left after uncertainty, clock-to-Q, setup and OCV.
@@ -125,8 +127,9 @@ runs/. Sign-off checks that have not been run yet are marked so.
      - Loop path of trial synthesis (runs/synth_q48.rst, 18 cells and 999 ps at 32 entries) and
        of the placed runs: 1,021 ps in runs/place_q32.rst, 1,067.2 ps in
        runs/place_alloc_fix.rst, then 946.0 ps in 22 stages once each entry reads its bank fields
-       from a local copy (runs/place_rc_target.rst); ``streams`` (back-to-back commands to one
-       bank under the DDR5 checker)
+       from a local copy (runs/place_rc_target.rst), and 944.1 ps in 21 stages after the clock
+       tree with the sign-off's extraction (runs/cts_pick_loop_slvt.rst); ``streams``
+       (back-to-back commands to one bank under the DDR5 checker)
    * - B3
      - Three to four hold buffers per port input plus one per macro input exceed the
        750 um2 budget.
@@ -136,7 +139,9 @@ runs/. Sign-off checks that have not been run yet are marked so.
        per-cause report gets a row for port paths.
      - Hold repair at SS, TT and FF and the per-cause report of
        ``scripts/check_hold_buffers.tcl`` on the routed design: 1,316 cells at macro pins,
-       1,856 on port paths, 5,752 in all, 2.37% of cell area (runs/route_local_key.rst)
+       1,856 on port paths, 5,752 in all, 2.37% of cell area (runs/route_local_key.rst), and
+       1,323 at macro pins, 926 on port paths, 3,132 in all, 1.32% on the present layout
+       (runs/cts_pick_loop_slvt.rst)
    * - B4
      - The one payload read port serves two picks in one cycle (O1 found from the macro pins).
      - High
@@ -182,7 +187,9 @@ runs/. Sign-off checks that have not been run yet are marked so.
      - High
      - Two more ordinary flops follow each reset synchronizer, so the reset that the logic sees
        is synchronous on both edges.
-     - ``reset_sweep``; clock-domain crossing check of sign-off, not run yet
+     - ``reset_sweep``; the release-edge steps of ``channel_reset``, ``host_reset`` and ``config``
+       (runs/bench_release_edges.rst); the sign-off's crossings check, passed in
+       runs/signoff_release.rst and runs/signoff_release_1_1.rst
    * - C5
      - Write completions had no reserved space. With host_cpl_ready low and writes draining,
        a finished write has nowhere to put its completion.
