@@ -228,6 +228,15 @@ Testbench runs that decided something are recorded apart: `fourstate_bench`_,
      - --
      - 0 beyond stock, register files black boxes; LVS met
      - --
+   * - `signoff_release_1_1`_
+     - 9b7484a, clean checkout, make signoff
+     - whole sign-off, both modes, with --record: SIGNOFF PASS
+     - +43.8 (worst of both, sign-off extraction)
+     - 0
+     - +3.0 ps at FF (sign-off extraction)
+     - as cts_pick_loop_slvt
+     - 0 beyond stock, register files black boxes; LVS met
+     - 15,411 um2 of standard cells and 5,852 um2 of macros (sign-off), 61.5% utilization
 .. _synth_q48: synth_q48.rst
 .. _place_chain_order: place_chain_order.rst
 .. _place_q48: place_q48.rst
@@ -254,3 +263,4 @@ Testbench runs that decided something are recorded apart: `fourstate_bench`_,
 .. _model_pipeline: model_pipeline.rst
 .. _drc_regfile_blackbox: drc_regfile_blackbox.rst
 .. _bench_release_edges: bench_release_edges.rst
+.. _signoff_release_1_1: signoff_release_1_1.rst
