@@ -72,10 +72,14 @@ fakeregfile_128x64 LEF left out                   ``FAIL no M4 pin of fakeregfil
 Missing GDS                                       ``FAIL cannot read ...``                                   2
 ================================================  =========================================================  ====
 
+A second draw of windows (``--only drc --seed 2 -j 3``, same GDS) also passed: 3 of 3 items in
+2,691 s, with 49,576 stock markers in 14 rules not judged. The two draws may share windows, so
+together they saw at least 77 and at most 154 of the 384.
+
 Not checked
 -----------
 
-* Other draws of the DRC windows (``--seed``): this run saw 77 of 384.
+* The windows that neither draw took.
 * The register files' own layouts, which the kit does not have. The checks at chip level must run
   on the macro layouts that replace the empty cells.
 

@@ -86,7 +86,8 @@ is added below when it ends.
 What was not checked
 --------------------
 
-* Other draws of the DRC windows (``--seed``). This run drew 77 of the die's 384.
+* Other draws of the DRC windows. This run drew 77 of the die's 384, and one more draw passed on
+  the same GDS (`drc_regfile_blackbox`_).
 * DRC and LVS inside the register files, which have no layout (integration notes, Register
   files).
 
