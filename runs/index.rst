@@ -230,7 +230,7 @@ Testbench runs that decided something are recorded apart: `fourstate_bench`_,
      - --
    * - `signoff_release_1_1`_
      - 9b7484a, clean checkout, make signoff
-     - whole sign-off, both modes, with --record: SIGNOFF PASS
+     - whole sign-off, both modes, with --record and then --release: SIGNOFF PASS in both
      - +43.8 (worst of both, sign-off extraction)
      - 0
      - +3.0 ps at FF (sign-off extraction)

@@ -80,8 +80,18 @@ integration notes.
 Release run
 -----------
 
-``signoff run signoff/thirsk_mcs.toml --release -j 12`` on the same build followed; its result
-is added below when it ends.
+``signoff run signoff/thirsk_mcs.toml --release -j 12`` on the same build followed, with the
+release bars, under which an open item fails. It took 8,097 s:
+
+::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS thirsk_mcs: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every check passed again, and the record check found each of the 20 figures of
+``runs/signoff.csv`` within 2% of this run's. Frozen, antenna, levels and faults had nothing to
+judge: the configuration freezes nothing, the kit has no antenna rules, no macro is a hardened
+block of ours, and no fault is listed.
 
 What was not checked
 --------------------
