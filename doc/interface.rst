@@ -457,7 +457,9 @@ Reset of one domain
 
 rst_ctl_n alone (channel reset)
   host_cmd_ready and host_wdata_ready fall at the third ck_mesh edge after the pin, once the
-  assertion has passed the ck_mesh synchronizer. The ck_ctl logic then resets, and both halves
+  assertion has passed the ck_mesh synchronizer; while lines owed to an earlier channel reset are
+  being taken, host_wdata_ready falls at the fourth, and a line taken at that edge is discarded as
+  owed. The ck_ctl logic then resets, and both halves
   of every crossing clear together. The DIMMs' state is lost, so dfi_reset_n stays low and
   channel enable stays 0 until software sets them, and the write credits are 0. Every command
   accepted before the reset and not yet finished is dropped, including those taken up to the

@@ -660,11 +660,14 @@ flight come first, and the transfer comes later. The register port's edge follow
 synchronizer flops alone, and rst_cfg_n rises at a falling ck_cfg edge, one ck_cfg cycle after
 cfg_req rises. For the host port the count also holds the request/acknowledge crossings of the
 sequence, which take two or three edges each depending on the phase of ck_ctl against ck_mesh.
-The testbench therefore waits for a ck_mesh edge that follows a ck_ctl edge by 400 to 413 ps, a
-window that holds exactly one of the phases that the two periods reach (403 ps in the runs with
-seed 1). It then releases rst_ctl_n at the next falling ck_ctl edge and rst_mesh_n at the next
-falling ck_mesh edge, and the counts below hold for those instants. A synchronizer one edge short
-moves each of them by at least one edge.
+The testbench runs ck_ctl at 1,176 ps and ck_mesh at 910 ps (the half period of 0.4545 ns taken
+at the simulator's 1 ps resolution), so the phases of a ck_mesh edge against a ck_ctl edge are
+14 ps apart. It waits for a ck_mesh edge that follows a ck_ctl edge by 400 to 413 ps, a window that
+holds exactly one of those phases (409 ps in the runs with seed 1). It then releases rst_ctl_n at
+the next falling ck_ctl edge and rst_mesh_n at the next falling ck_mesh edge, and the counts below
+hold for those instants and periods. With ck_mesh at 909 ps the phases are 3 ps apart, the window
+holds five of them, and rst_mesh_n gives edge 38; the other two counts are the same. A
+synchronizer one edge short moves each count by at least one edge.
 
 ========== ======== ============== ==================================================================
 Reset      Clock    Edge           Transfer

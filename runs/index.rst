@@ -7,7 +7,7 @@ area, then the placed instance count (taps, ties and scan buffers included). Fig
 the typical-only SRAM views are estimates.
 
 Testbench runs that decided something are recorded apart: `fourstate_bench`_,
-`bench_latency_mutants`_ and `bench_release_edges`_.
+`bench_latency_mutants`_, `bench_release_edges`_ and `release_edges_period`_.
 
 .. list-table::
    :header-rows: 1
@@ -304,3 +304,4 @@ Testbench runs that decided something are recorded apart: `fourstate_bench`_,
 .. _eco_timing_defaults: eco_timing_defaults.rst
 .. _repairs_1_3: repairs_1_3.rst
 .. _chains_port_hold: chains_port_hold.rst
+.. _release_edges_period: release_edges_period.rst
